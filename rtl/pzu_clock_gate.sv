@@ -1,0 +1,18 @@
+// Clock gate
+
+module pzu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  // Callers fold their domain reset into enable, so gated registers still clear.
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clock)
+  );
+
+endmodule
