@@ -1,0 +1,182 @@
+==========================
+Hornet-PZU design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through it and
+recomputing its budgets. Rows R1 to R15 come from the first reading and rows S1 to S3
+from a second reading of the plan. Rows T1 to T3 are changes that the design made to the
+plan, each with the case that called for it. Every fix is part of the Hornet-PZU
+specification, and each row names the test or run that must show that it holds. Run
+results are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - NARROW 16 to 8 of two 8-register groups. A' slots 0 to 3 and B' slots 0 to 3 need
+       the same four lanes in every cycle, so a stream loses data or the operation takes
+       128 cycles.
+     - high
+     - Each bank takes the fixed lane bank mod LANES, B' is placed at a bank offset, and
+       the sequencer compares lane sets, which also covers banks.
+     - Workload run, figure narrow_cycles (64 at 16 lanes), with every byte checked.
+   * - R2
+     - Width ratios above 2 miss the latency limit. NARROW 64 to 8 needs 8 A beats and
+       leaves its first beat at E16, and UNZIP 64 to 8 at E24.
+     - high
+     - D is held to S/2, S or 2S, so a first beat needs at most two beats of a source
+       and leaves by E10 (E11 in the final revision).
+     - Figure first_beat_cycles, the worst over every kind and width pair.
+   * - R3
+     - A beat that converts to more slots than LANES (WIDEN 8 to 16 at 8 lanes, ZIP with
+       D = 2S at 16 lanes) is never accepted, and both streams hang.
+     - high
+     - The width stage writes such a beat in ceil(slots / LANES) passes and pops it after
+       the last.
+     - Bench runs of every kind at every legal width pair, run to completion under the
+       watchdog.
+   * - R4
+     - UNZIP_EVEN 8 to 16 with na = 4,000 overflows region A into B'. UNZIP_EVEN 8 to 8
+       with na = nb = 100 needs three B' candidates in one gather lane.
+     - high
+     - The width stage keeps only the selected parity, so UNZIP is stored and gathered
+       like NARROW.
+     - Directed UNZIP cases with odd na, uneven groups and the largest legal counts.
+   * - R5
+     - With ZIP disabled, NARROW, ZIP, NARROW, NARROW hangs. The ZIP takes a half that
+       no destination beat ever releases.
+     - high
+     - Illegal and disabled operations take no half and drain exactly their source beats.
+     - Bench run with illegal and disabled operations between legal ones, checking
+       every later operation and STATUS.
+   * - R6
+     - An operation that arrives with its first beats on an idle unit leaves its first
+       narrowing beat at E12 (E13 in the final revision).
+     - medium
+     - A source raises its ready only for beats that an accepted operation owes, and
+       latency is counted from the first source beat.
+     - first_beat_cycles measured with the operation presented with its beats, after
+       idle and after reset.
+   * - R7
+     - Operation k writes v16 to v20 and operation k + 1 writes v19. Beats of k + 1
+       overtake those of k, which then overwrite them.
+     - medium
+     - Beats of the next half issue only after the last beat of the current half has
+       issued.
+     - Directed case with overlapping consecutive destinations, checked in the order the
+       register file sees.
+   * - R8
+     - The output register's gate is closed with ``dst_ready`` low when ``rst_n`` falls,
+       so ``dst_valid`` stays 1 through reset and a stale beat is written after it.
+     - medium
+     - Every clock gate's enable includes its domain reset.
+     - Core reset with ``dst_ready`` low and full landing FIFOs, then an operation in the
+       first cycle after reset.
+   * - R9
+     - A clearing write to STATUS acts on two core edges, so an event at the first of
+       them is lost although set wins over clear.
+     - medium
+     - An AXI write to a core-domain register acts on exactly one core edge.
+     - Bench case with a status event at each of the two core edges of a clearing write.
+   * - R10
+     - ``dst_ready`` taken through a register loses a beat when it drops for one cycle,
+       or repeats one when it rises.
+     - medium
+     - ``dst_ready`` advances the output buffer directly, and gather issue is paced by
+       credits.
+     - Bench runs with ``dst_ready`` toggled at random every cycle.
+   * - R11
+     - A macro branch built 50 ps early at the slow corner is only about 27 ps early at
+       the fast corner, and the 4,544 macro inputs miss their 50 ps of hold by about
+       14 ps.
+     - medium
+     - The macro branch arrives at least 45 ps early at the fast corner (about 85 ps at
+       the slow corner), with no mass hold fixing.
+     - Sign-off hold at the fast corner in both modes, with the worst macro input paths
+       in the run record.
+   * - R12
+     - A 17 um channel holds about 2,900 um2 at 64 to 76% before buffers and clock cells.
+       Moving the shuffle into channel A puts it at 107% and leaves 66% of M6 used over
+       columns 2 and 3.
+     - medium
+     - Channels sized from their contents (about 20 to 24 um), a partial shuffle in each
+       channel, partial beats merged westward, and the M6 budget counted over every
+       column.
+     - First placement and global route, with the congestion map and the density of
+       each region.
+   * - R13
+     - With cells and macros counted over the core, 8% more logic moves 53.5% to 56.2%,
+       not to 58%.
+     - medium
+     - Utilization is the standard-cell area after scan, taps included, over the core
+       less the macros, which gives a core of about 30,900 um2.
+     - Utilization measured at placement, and the outline goal added at RTL freeze.
+   * - R14
+     - 741 - 22 - 59 - 25 = 635 ps leaves out OCV. With 5% it is about 585 ps.
+     - low
+     - Stages are designed to about 585 ps of logic and wire.
+     - Placed timing at the slow corner with OCV, scan flops and clock gates in.
+   * - R15
+     - The IR drop limit was taken at the typical voltage. At SS, 0.63 V, 3% is 18.9 mV,
+       not 21 mV.
+     - low
+     - Static IR drop is judged at the slow corner.
+     - Sign-off IR check with the power corner set to SS.
+   * - S1
+     - Two output credits cover a loop of six cycles (issue at E4, output buffer at E8,
+       transfer at E9, credit free again at E10), so narrowing runs at about a third of
+       the required rate.
+     - high
+     - A six-entry output buffer with one credit per entry, about 3,500 flops, counted
+       in the area estimate.
+     - Workload run, figure narrow_cycles.
+   * - S2
+     - A core reset in mid-operation leaves beat 20 of the dropped operation waiting at
+       the register-file port, and the block takes it as data of the next operation.
+     - high
+     - ``rst_n`` is the reset of the whole vector unit. The issue queue and the
+       register-file ports drop their outstanding operations and beats with it, so the
+       first beat after reset belongs to the first operation accepted after it.
+     - Bench run reset_core.
+   * - S3
+     - At 8 lanes with B' fixed at LANES/2 banks, NARROW 16 to 8 with na = 44 and nb = 20
+       needs rows of both regions in banks 4 and 5 for its first destination beat. The
+       beat takes three reads and leaves at E12 (E13 in the final revision).
+     - medium
+     - The B' bank offset boff is chosen per operation, so the B' slots of the mixed
+       beat avoid its A' banks at both lane counts.
+     - Reference model self-check (no destination beat reads one bank twice, for every
+       kind and width pair), and the latency sweep of the workload run.
+   * - T1
+     - At 16 lanes the plan's fixed B' offset of 8 banks puts B' slots 0 to 8 in banks
+       8 to 16. NARROW 16 to 8 with na = nb = 100 has its mixed beat at beat 1. Its A'
+       slots 8 to 12 sit in banks 8 to 12 and its B' slots 0 to 3 in banks 8 to 11, so
+       the beat needs two rows of four banks.
+     - medium
+     - boff = 8 when the mixed beat's A' slots start at bank 0 or 24, and 24 when they
+       start at bank 8 or 16. The offset stays 8 modulo 16, so lanes keep their
+       separation at 16 lanes.
+     - Reference model self-check, and the latency sweep of the workload run.
+   * - T2
+     - With write tables recomputed in each channel, every channel needs both sources'
+       descriptors, beat and pass counters, boff and the sequencer's decision, so the
+       decision fans out into two copies of the table logic within one cycle.
+     - medium
+     - Each lane's write control (valid, bank select, row and byte mask, 17 bits) travels
+       with its data on the slot bus. This adds 272 nets to each column, about 1,870 of
+       3,500 M6 tracks (53%).
+     - Global route with the congestion map over the macro columns.
+   * - T3
+     - A ready register computed before the reset edge stays high for one cycle while the
+       FIFO behind it is being cleared, so a transfer is accepted and lost.
+     - medium
+     - Every handshake output is ANDed with the inverse of its domain reset, so no port
+       accepts a transfer once its domain is in reset.
+     - Bench reset runs for each domain alone and both together, checking that no
+       handshake completes while a domain is in reset.

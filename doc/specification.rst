@@ -1,0 +1,693 @@
+==========================
+Hornet-PZU specification
+==========================
+
+The pack-and-zip unit (``pzu``) moves vector elements between register groups of
+different sizes. Every core of the server processor carries one in its vector unit.
+The block takes decoded operations from the issue queue and two 512-bit streams of
+source beats from register-file read ports. It converts the element width, stages the
+converted elements in 32 SRAM banks and gathers them into 512-bit destination beats,
+with byte enables and a register index, for a register-file write port.
+
+The block is built in ASAP7 at 1.35 GHz as one flat level of about 80,000 placed cells
+and 32 macros. It is delivered in two revisions with the same outline and pins: the
+base revision, and the final revision, which adds fixed-point narrowing.
+
+What you see at the ports and registers, bit by bit and edge by edge, is given in the
+Hornet-PZU interface. This document describes the design behind it.
+
+
+Operations
+==========
+
+A vector register holds 4,096 bits, which is 8 beats of 512 bits or 64 slots of 64 bits.
+A group is 1 to 8 consecutive registers. Source elements are S bits wide and
+destination elements D bits wide, each 8, 16, 32 or 64 bits. Both sources are
+converted to D bits before they are placed. A narrower D keeps the low D bits, a wider D
+extends the element (with its sign when ``op_signed`` is set), and D = S passes the
+element unchanged. The converted sources are called A' and B', and na and nb are the
+element counts taken from source A and source B.
+
+.. list-table:: Operations and widths
+   :header-rows: 1
+   :widths: 8 16 46 30
+
+   * - Kind
+     - Name
+     - Destination elements
+     - Allowed widths
+   * - 0
+     - NARROW
+     - A'[0..na) followed by B'[0..nb)
+     - D = S/2
+   * - 1
+     - WIDEN
+     - A'[0..na) followed by B'[0..nb)
+     - D = 2S
+   * - 2
+     - ZIP
+     - A'[0], B'[0], A'[1], B'[1] and so on (na = nb)
+     - D = S/2, S or 2S
+   * - 3
+     - UNZIP_EVEN
+     - elements 0, 2, 4 ... of A'[0..na) followed by B'[0..nb)
+     - D = S or 2S
+   * - 4
+     - UNZIP_ODD
+     - elements 1, 3, 5 ... of the same sequence
+     - D = S or 2S
+   * - 5
+     - NARROW_FXP
+     - final revision only (section Final revision), reserved in the base revision
+     - D = S/2
+   * - 6, 7
+     - reserved
+     - none
+     - none
+
+The width ratio is held to 2. At a ratio of 4 (NARROW from 32 to 8 bits) the first
+destination beat needs four source beats and leaves at E12, which the final revision's
+extra stage moves to E13, past the latency limit (section Pipeline and latency).
+
+The destination receives nd elements: na + nb for NARROW, WIDEN and ZIP, and
+ceil((na + nb)/2) and floor((na + nb)/2) for UNZIP_EVEN and UNZIP_ODD. Source A sends
+ceil(na x S / 512) beats, source B sends ceil(nb x S / 512) beats, and the destination
+receives ceil(nd x D / 512) beats. The three counts differ, and the sequencer tracks
+each of them. The source counts hold for every operation, legal or not, so an illegal
+operation with 13-bit counts can still own up to 1,024 beats of a source.
+
+Legality
+--------
+
+An operation is checked when it is decoded, and each failed check sets one bit of the
+reason field of the fault record: count (bit 0), source size (1), group size (2), past
+register 31 (3), destination size (4), overlap of the destination with a source group (5),
+widths not allowed for the kind (6), reserved kind (7) and kind disabled in CONTROL (8).
+The exact conditions are given in the Hornet-PZU interface, section Legality. An
+operation with any bit set is illegal.
+
+An illegal operation is accepted like any other. It takes no buffer half and consumes
+exactly its source beats, so that both streams stay in step, but it writes no
+destination beat. It sets STATUS.ILLEGAL when any of bits 0 to 7
+is set, STATUS.DISABLED when bit 8 is set, and loads the fault record.
+
+
+Staging buffer
+==============
+
+The buffer is 32 ``fakeregfile_64x64`` macros, one per bank. Each has 64 rows of
+64 bits, one write port with a bit mask and one read port (16 KB in all). A row across
+all banks is 2,048 bits. Row bit 5 selects the buffer half h. Legal operations alternate
+between the two halves, so one operation drains while the next one fills. Within a
+half, rows 0 to 15 form region A and rows 16 to 31 form region B. A region holds
+512 slots, which is 8 registers and the largest destination group.
+
+Layouts
+-------
+
+The kind selects one of two layouts.
+
+* Split layout (NARROW, WIDEN, UNZIP). Region A holds A' and region B holds B', each
+  in element order from its slot 0. For UNZIP the width stage keeps only the elements
+  of the selected parity and packs them, so the regions never hold more than the
+  destination needs. Source A keeps element k when k has the parity par_a (0 for EVEN,
+  1 for ODD). Source B keeps element k when na + k has that parity, so its own parity
+  is par_b = (na + par_a) mod 2. The kept counts are naSel = ceil((na - par_a)/2) and
+  nbSel = ceil((nb - par_b)/2), or 0 when nb is not greater than par_b.
+* Interleaved layout (ZIP). Region A holds the destination itself, and region B is not
+  used. A' element e is written to destination element 2e and B' element e to 2e + 1,
+  each under a byte mask. A beat of either source covers the same destination slots, so
+  A and B beats of the same index merge into full writes. When only one source advances,
+  its bytes are written under the mask and the other source fills the rest later.
+
+.. list-table:: Byte masks of ZIP writes
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - D
+     - Source A
+     - Source B
+   * - 8
+     - 0x55
+     - 0xAA
+   * - 16
+     - 0x33
+     - 0xCC
+   * - 32
+     - 0x0F
+     - 0xF0
+   * - 64
+     - 0xFF on even slots, 0x00 on odd ones
+     - 0x00 on even slots, 0xFF on odd ones
+
+Every other write is a full slot with mask 0xFF. The last slot of a source may be only
+partly filled. Its remaining bytes are written with whatever the beat carried and are
+never enabled at the output.
+
+Routing tables
+--------------
+
+The routing tables are logic indexed by kind, S, D, beat and pass. One source beat fills
+spb region slots: 4 for NARROW and for UNZIP with D = S, 8 for UNZIP with D = 2S,
+16 for WIDEN, and for ZIP (counted in destination slots) 8, 16 or 32 for D = S/2, S or
+2S. A beat is written in P = ceil(spb / LANES) passes of sp = min(spb, LANES) slots.
+Pass p of beat i covers region slots [i x spb + p x sp, i x spb + (p + 1) x sp). The
+width stage pops the beat after its last pass.
+
+Slots are placed as follows, with h the half of the operation:
+
+* Region A slot s is written to bank s mod 32, row 32h + s/32.
+* Region B slot s is written to bank (s + boff) mod 32, row 32h + 16 + s/32.
+
+No two slots of a region share a bank and a row, because two slots in one bank differ
+by a multiple of 32 and so fall in different rows.
+
+Each bank takes its write data from one fixed lane of the slot bus, lane = bank mod
+LANES, and the lane's 2-bit select (bank / LANES) says which of the banks on that lane
+is written. A source pass therefore uses the lanes of its banks, and two passes with
+disjoint lane sets also write disjoint banks.
+
+B' bank offset
+--------------
+
+The offset boff is chosen for each operation by the decoder. Let NAB be the number of
+A' bytes (na x D/8 for NARROW and WIDEN, naSel x D/8 for UNZIP), NAS = floor(NAB/8)
+the first A' slot that is not full, and o = 8 x floor(NAS/8) mod 32 the first bank of
+the destination beat that holds slot NAS. The decoder sets boff to 8 when o is 0 or 24,
+and to 24 when o is 8 or 16.
+
+The offset keeps the one destination beat that mixes A' and B' bytes free of bank
+conflicts. That beat reads its A' slots from banks o to o + 7 and at most B' slots 0 to 8
+(section Gather control). With boff = 8 the B' slots sit in banks 8 to 16, and with
+boff = 24 in banks 24 to 31 and 0. For each of the four values of o, the A' banks and
+the B' banks are disjoint. Every other beat reads either at most 8 consecutive A' slots
+or at most 9 consecutive B' slots, which lie in as many different banks. No beat ever
+needs two rows of one bank, so every beat is read in one cycle.
+
+Because boff is 8 modulo 16, at 16 lanes B' slot s uses lane (s + 8) mod 16, eight lanes
+away from A' slot s. Two sources that advance together at the same slot index never
+meet on a lane. At 8 lanes both slots use lane s mod 8. The sequencer then lets the
+lagging source go first, and where a pass fills half the lanes (NARROW, UNZIP with
+D = S) the two sources run one pass apart and share the lanes without further conflict.
+
+
+Pipeline and latency
+====================
+
+The core clock period is 741 ps. Edges are counted from E0, the edge at which the first
+source beat of an operation is transferred.
+
+.. list-table:: Pipeline of the base revision
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Edge
+     - Stage
+     - Registered at the edge
+   * - E0
+     - landing
+     - source beat into a two-entry landing FIFO per source (registered ready)
+   * - E1
+     - width
+     - sequencer pops, converted pass of each source (up to LANES slots each) and its
+       pass descriptor
+   * - E2
+     - slot
+     - slot bus of LANES lanes, each with data (64), valid, select (2), row (6) and byte
+       mask (8), and the written-slot counters
+   * - E3
+     - bank write
+     - per bank enable, address, data and mask beside each macro, in its channel
+   * - E4
+     - array write, read address
+     - the macros write, and gather control loads each bank's read enable and row and
+       the beat's selects
+   * - E5
+     - read
+     - the macros read, data valid 218 ps after the edge (estimate, typical view)
+   * - E6
+     - candidate
+     - per channel 8 gather lanes of 2 candidates of 64 bits, an AND-OR over the
+       channel's 16 banks
+   * - E7
+     - shuffle
+     - per channel a 512-bit partial beat, zero where the other channel supplies the byte
+   * - E8
+     - output
+     - the OR of both partial beats, with its byte enables and index, into the output
+       buffer
+   * - E9
+     - transfer
+     - ``dst_valid`` and ``dst_ready`` high
+
+A destination beat whose slots are all written by source beats that landed at E0 leaves
+at E9. A first destination beat needs at most two beats of either source because the
+width ratio is at most 2. NARROW from 16 to 8 bits needs two A beats of 4 slots each
+for its 8 slots, and when the sources stream one beat per cycle the second lands at E1,
+so the worst first beat leaves at E10. The limit is 12 cycles. The final revision adds
+one ingress stage and moves the worst case to E11, which leaves one cycle of margin.
+
+These figures hold at 16 lanes. At 8 lanes, A' slot s and B' slot s share a lane, and a
+first beat that needs the A beat and two B beats (NARROW with na = 1) loses one cycle to
+the lane conflict and leaves at E11 (E12 in the final revision).
+
+A source raises its ready only for beats that an accepted operation still owes. An
+operation that arrives in the same cycle as its beats delays the beats, and its latency
+is still counted from E0. The workload run measures the worst first beat over every
+kind and width pair, after idle and after reset, and the figure is recorded in runs/.
+
+
+Sequencer
+=========
+
+The sequencer makes one decision per cycle, between E0 and E1, on which source passes
+to accept. It keeps an operation queue of four entries. Each source has a pointer to its
+current operation in the queue, a beat counter and a pass counter. A source wants to go
+when the head of its landing FIFO is valid and its operation still has beats.
+
+A beat of an illegal operation is popped without a write. It uses no lanes and no half,
+and the source moves on after exactly its beat count.
+
+A pass of a legal operation may go when its operation owns its buffer half and, if both
+sources go, when the two lane sets are disjoint. The lane set of a pass is the set of
+lanes of its banks, and for ZIP every lane of the pass's slot range. A ZIP pass of A and
+a ZIP pass of B with the same operation, beat and pass merge into one write. The data is
+selected byte by byte by the masks and the masks are ORed.
+
+On a conflict, the lagging source goes first. That is the source on the older
+operation, or on the same operation the one with fewer passes done, and A on a tie.
+
+The lane sets of the current pass and the next one are computed a cycle ahead and held
+in registers, so the decision compares two precomputed sets. The decision drives only
+valid bits. The data registers of the width stage load every cycle, or are gated by the
+state of the FIFO, so the decision never fans out over the data.
+
+Halves
+------
+
+A half is taken by the first legal operation that needs it after it was released, and
+consecutive legal operations alternate between the halves. The decoder assigns the half.
+Illegal operations take none and do not advance the assignment. A source can therefore
+run ahead of the other by one legal operation, writing the next operation's half while
+the other source finishes the current one. It cannot run further, because the half after
+that is released only when the current operation has issued its last destination beat.
+Illegal operations between the two do not count, and the four-entry queue bounds the
+whole lead.
+
+When a legal operation has a beat at the head of a landing FIFO and its half is still
+draining, the beat waits. Those cycles are counted in STALL_HALF.
+
+
+Gather control
+==============
+
+For each legal operation the decoder passes gather control a descriptor: the half h,
+VD, nd_beats (1 to 64), NAB, NBB, boff and the ZIP flag. For NARROW and WIDEN,
+NBB = nb x D/8, and for UNZIP, NBB = nbSel x D/8. For ZIP, NAB = nd x D/8 (all of
+region A in destination order) and NBB = 0. TB = NAB + NBB is the number of
+destination bytes.
+
+Lane cases
+----------
+
+At 16 lanes the gather network has 8 lanes, one for each slot of a destination beat.
+Lane g of beat j builds destination slot
+q = 8j + g, which holds destination bytes [8q, 8q + 8). Let NAS = floor(NAB/8) and
+m = NAB mod 8. Each lane reads at most two candidate slots, c0 and c1, and picks every
+output byte k with a 4-bit select over {c1, c0}, in which 0 to 7 are the bytes of c0
+and 8 to 15 the bytes of c1.
+
+.. list-table:: Gather lane cases
+   :header-rows: 1
+   :widths: 10 22 34 34
+
+   * - Case
+     - Condition
+     - Candidates
+     - Byte select of byte k
+   * - A
+     - 8q + 8 <= NAB
+     - c0 = A' slot q
+     - k
+   * - J
+     - 8q < NAB < 8q + 8
+     - c0 = A' slot q, c1 = B' slot 0
+     - k when k < m, else 8 + k - m
+   * - B
+     - 8q >= NAB
+     - c0 = B' slot t, c1 = B' slot t + 1, with t = q - NAS - 1 when m > 0, else
+       t = q - NAS
+     - k + r, with r = (8 - m) mod 8
+
+Byte k of slot q is enabled when 8q + k < TB. A candidate that no enabled byte uses is
+not read. Case J occurs in at most one beat, the mixed beat, and case B in that beat uses
+B' slots no higher than 8. No beat needs one bank twice (section Staging buffer), so gather
+control loads one read enable and one row per bank at E4.
+
+Scoreboard
+----------
+
+The write side keeps two written-slot counters per half, wr_count_a[h] and
+wr_count_b[h], with values 0 to 512. Every slot of the region with an index below the
+counter has been written, counting writes that sit in the bank-write registers at E3.
+For ZIP, wr_count_a[h] counts the destination slots that both sources have written (the
+lesser of the two sources' progress) and wr_count_b[h] stays 0. Both counters of a half
+are cleared when the half is released.
+
+Beat j needs
+
+* needA(j) = floor(min(64j + 63, NAB - 1)/8) + 1 when 64j < NAB, else 0,
+* needB(j) = floor((L - NAB)/8) + 1 when L >= NAB, else 0, with L = min(64j + 63, TB - 1),
+
+and may issue when wr_count_a[h] >= needA(j), wr_count_b[h] >= needB(j) and an output
+credit is free.
+
+Beat streams and credits
+------------------------
+
+Gather control issues from two streams per operation, each in order. The A stream holds
+beats 0 to ceil(NAB/64) - 1 and the B stream the rest. When both have a beat ready they
+alternate. A NARROW of two 8-register groups fills half a destination beat of A' and
+half of B' each cycle, so alternating the streams gives one destination beat per cycle,
+64 cycles per operation. Destination beats of one operation may therefore leave out of
+order. Each carries its register and beat number on ``dst_idx``.
+
+Issue is paced by six credits, one per entry of the six-entry output buffer. A credit is
+taken at issue (E4) and returned when the beat leaves at a destination transfer. A beat
+issued at E4 enters the buffer at E8 and leaves at E9 at the earliest, and its credit can
+be used again at E10, so each credit is held for six cycles and six credits sustain one
+beat per cycle. The head of the buffer is the register stage that drives ``dst_valid``,
+``dst_data``, ``dst_be`` and ``dst_idx``. ``dst_ready`` advances the buffer in the same
+cycle, so a drop of ``dst_ready`` never loses or repeats a beat.
+
+Half release
+------------
+
+When the last beat of an operation has issued, gather control sends a one-cycle release
+pulse for its half to the write side. The next operation's beats issue only after that,
+so two operations that write the same register keep their order. The next descriptor
+is loaded ahead, so the boundary costs no cycle. Releasing at issue is safe because the
+last beat's reads take place at the next edge, and a write of the next operation reaches
+the array no earlier than three edges after the sequencer sees the release.
+
+
+Register block
+==============
+
+An AXI4-Lite slave on ``axi_clk`` holds REVISION and CONTROL. CONTROL carries one
+disable bit per kind. STATUS (sticky ILLEGAL, DISABLED and, in the final revision,
+SATURATED bits, cleared by writing 1), FAULT and four 32-bit stall counters are held in
+the core domain and read over the synchronous 2:1 paths. An AXI write to a core-domain
+register acts on exactly one core edge, and a status event at that edge stays set. The
+register map, the access rules and the exact edges are given in the Hornet-PZU
+interface, sections Registers and AXI4-Lite behaviour.
+
+
+Clocks
+======
+
+``clk`` is the core clock with a period of 741 ps. ``axi_clk`` (1,482 ps) is divided 2:1
+from it outside the block, and its rising edges coincide with every other edge of
+``clk``. The two clocks are timed together as related clocks, and a path between them has
+one core period. CONTROL reaches the decoder, core-domain registers reach the AXI read
+data, and a core-domain write request reaches the core registers over such paths,
+without synchronizers.
+
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are active low and
+asynchronous at the pin. Each passes through two flops clocked by its own domain, and the
+second flop gives the domain its active-high reset, which clears the domain's registers
+synchronously. Every clock gate includes its domain's reset in its enable, so gated
+registers clear as well.
+
+Every handshake output is a register ANDed with the inverse of its domain's reset, so a
+port is closed in every cycle in which the logic behind it is in reset, including the
+first one.
+
+Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``axi_rst_n`` low for at least
+4 ``axi_clk`` cycles. The length covers the two synchronizer stages and one edge of
+margin for a pin that changes close to an edge, and keeps the domain reset high for at
+least two clearing edges. A core reset of that length spans at least one ``axi_clk``
+edge, so the AXI side always sees it.
+
+A core reset alone drops every operation, source beat and destination beat in the
+block. ``rst_n`` is the reset of the whole vector unit, so the issue queue and the
+register-file ports drop their outstanding operations and beats with it, and the first
+source beat after reset belongs to the first operation accepted after it. The AXI domain
+keeps running during a core reset. CONTROL keeps its value, and an access to a
+core-domain register answers SLVERR, reads 0 and has no effect.
+
+An AXI reset alone drops any AXI transaction in flight and clears CONTROL, which enables
+every kind. The core keeps running.
+
+
+Modes
+=====
+
+The design has two modes. In ``func`` both clocks run at speed and ``scan_en`` is 0. In
+``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Capture uses the functional
+constraints.
+
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop. There are 16 chains, 15 on ``clk`` and 1 on ``axi_clk``, of
+at most about 1,100 flops each, stitched after placement. No chain mixes the clocks or
+ends on the first stage of a synchronizer. In the RTL, ``scan_out`` is tied to 0 and the
+chains are connected in layout.
+
+Register groups with an enable are gated through a wrapper of ``ICGx1_ASAP7_75t_L``,
+whose test enable is ``scan_en``. The macros, the clock gates and the synchronizers each
+sit behind a wrapper module.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a 2:1 rectangle, twice as tall as it is wide. The register-file ports sit on
+the long west edge, and the issue, AXI, scan, clock and reset pins on the north edge.
+
+Utilization is the standard-cell area after scan insertion, taps included, over the
+core area less the macros. The core is sized so that it is 53.5% for the base netlist.
+The 32 macros take 32 x 8.36 um x 28 um = 7,491 um2. With the standard cells estimated
+at 12,500 um2, the core is 12,500 / 0.535 + 7,491 = about 30,900 um2, or about 124 um
+by 248 um. The final revision adds about 8% of logic, which puts it at
+13,500 / 23,364 = about 58%. The die adds a margin around the core for the boundary and
+tap cells, chosen so that the die itself stays at 2:1.
+
+Macros
+------
+
+The macros stand in four columns of eight along the east side. Each column is
+8 x 28 um = 224 um tall and sits flush with the south edge of the core, which leaves a
+strip of about 24 um above the columns. A macro has every pin on one edge, which is west
+in orientation R0. The columns face each other in pairs across two bank channels.
+
+.. list-table:: Macro columns, from west to east
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Column
+     - Orientation
+     - Pins
+     - Banks and channel
+   * - 1
+     - MY
+     - east
+     - banks 0 to 7, channel A
+   * - 2
+     - R0
+     - west
+     - banks 8 to 15, channel A
+   * - 3
+     - MY
+     - east
+     - banks 16 to 23, channel B
+   * - 4
+     - R0
+     - west
+     - banks 24 to 31, channel B
+
+Columns 2 and 3 stand back to back. Each channel holds its 16 banks' write registers,
+read registers, candidate selection and the shuffle for the bytes its banks supply. The
+write control of each lane travels with its data on the slot bus, so a channel only
+registers it beside its banks and recomputes no table. The partial beat of channel B runs west to channel A, where the two are merged by an AND-OR,
+and the merged beat runs on to the output buffer. A channel is sized from its contents,
+about 20 to 24 um.
+
+Regions
+-------
+
+The west region, about 45 um wide, holds the landing FIFOs, the width stage, the slot
+stage and the output buffer. Source and destination bits are interleaved by 64-bit lane
+along the west edge. The north strip holds the operation decoder, the sequencer, gather
+control and the register block, next to the north pins. Across the width the budget is
+45 + 4 x 8.36 + 2 x about 22.5 = about 124 um.
+
+M6 budget
+---------
+
+The macros block M1 to M4, so a net that runs east and west crosses a column on M6
+(224 um / 64 nm = 3,500 tracks), or passes through the north strip (about 1,500
+horizontal tracks on M2, M4 and M6). Columns 1 to 3 each carry the slot bus east and a
+partial beat west.
+
+.. list-table:: Nets across one macro column on M6
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Bus
+     - Nets
+   * - slot data east, 16 lanes x 64 bits
+     - 1,024
+   * - write control east, 16 lanes x 17 bits (valid, select, row, byte mask)
+     - 272
+   * - partial beat west
+     - 512
+   * - reset, scan and other control
+     - about 60
+   * - total, of 3,500 tracks
+     - about 1,870 (53%)
+
+The figure is before the power straps, and it is the floorplan's binding budget. It is
+judged at global route with the congestion map. If a column overflows, the next steps
+are 1.5 um gaps between stacked macros for M2 and M4 tracks, then moving part of the slot
+bus through the north strip, and as a last resort rows of macros with north-south
+crossings on M5 and M7.
+
+
+Power grid
+==========
+
+M1 and M2 carry the cell rails. Stripes on M5 and M6 cross the macros and join their
+M4 supply straps. Straps on M8 and M9 form the block's supply pins. Signals use M1 to M7
+only. The static drop is limited to 3% per rail at the slow corner, which is 18.9 mV of
+0.63 V, with 2.5 mW for each macro (80 mW for the 32). Sign-off feeds each rail at its
+top-layer pins.
+
+
+Clock tree
+==========
+
+The ``clk`` root enters at the north edge. The tree is balanced over about 15,000 flops
+and the 64 macro clock pins (``wclk`` and ``rclk``). The macro inputs need 50 ps of
+hold (estimate, typical view). The macro clock pins are therefore on their own branch,
+which must arrive at least 45 ps before the clock of the bank-write registers at the
+fast corner. Built from buffers, that is about 85 ps at the slow corner. The 4,544 macro
+inputs (142 per macro) are not hold-fixed with delay cells. The same offset gives the
+read path, the tightest after the macros, that much more time.
+
+``axi_clk`` has its own small tree in the north strip, balanced to ``clk`` at the
+registers that cross between the domains.
+
+
+Timing budgets
+==============
+
+A stage has about 585 ps of logic and wire at the slow corner.
+
+.. list-table:: Stage budget
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - clock period
+     - 741
+   * - setup uncertainty
+     - -22
+   * - clock to output of the launching flop
+     - about -60
+   * - setup of the capturing flop
+     - about -25
+   * - without derate
+     - about 635
+   * - 5% OCV on the data path and on the clock branches that launch and capture
+     - about -50
+   * - logic and wire per stage
+     - about 585
+
+The macro's only timing view is typical, so it takes a 10% derate, and every figure that
+rests on it is an estimate. A read then gives data about 240 ps after ``rclk``. The read
+stage has about 741 - 22 - 25 - 240 - 25 = about 430 ps for the AND-OR over 16 banks,
+plus the early arrival of the macro branch (about 85 ps at the slow corner), about 515 ps
+in all (estimate).
+
+Port paths start or end in a register at the port. The budgets below are taken against
+the mean clock arrival at the port registers, before the derate.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - External delay
+     - Inside, inputs
+     - Inside, outputs
+   * - ``srca_*``, ``srcb_*``
+     - 370 ps
+     - 324 ps
+     - 289 ps
+   * - ``dst_*``
+     - 330 ps
+     - 364 ps
+     - 329 ps
+   * - ``op_*``, ``scan_*``
+     - 260 ps
+     - 434 ps
+     - 399 ps
+   * - ``axi_*``
+     - 590 ps
+     - 845 ps
+     - 810 ps
+
+Inside an input is the period less the external delay, the uncertainty and the setup,
+and inside an output is the period less the external delay, the uncertainty and the
+clock to output. ``dst_ready`` is the one input that is not registered. It advances the
+output buffer in the same cycle, so its 364 ps include the buffer's head select and the
+credit return. In ``shift``, every port has 2.0 ns in and out. SLVT cells are held to
+35% of the cells, and LVT is free.
+
+
+Sizing parameter
+================
+
+LANES is the number of 64-bit slots the bank-write network writes per cycle. It is 8 or
+16, and the gather network has LANES/2 lanes. The planned value is 16. At 8 lanes the
+throughput halves and the size falls by about 40%. LANES is set after the first
+synthesis to the value whose placed cell count is nearest 80,000. You will find the
+counts in the run records under runs/.
+
+
+Final revision
+==============
+
+The final revision adds NARROW_FXP (kind 5). Each source element, signed or unsigned as
+``op_signed`` says, is divided by 2 to the power ``op_shamt`` and rounded to the nearest
+integer, with ties to even. The result is then saturated to the D-bit range, signed or
+unsigned. D must be S/2. STATUS.SATURATED is set, and stays set, when any element of a
+legal NARROW_FXP operation is clamped. REVISION reads 2.
+
+The shift, rounding and saturation add about 8% of logic in the ingress, on the path into
+the bank-write network, and one more pipeline stage, so the worst first beat leaves at
+E11. The pins, the register field and the latency margin already exist in the base
+revision. The outline, pins, macros and power grid stay the same.
+
+The final revision is delivered as a patch that is applied to a copy of the RTL, the
+reference model and the testbench. It is implemented from the base revision's floorplan
+and has its own sign-off configuration, with the same limits and a frozen table of pins,
+pin order and outline.
+
+
+RTL freeze
+==========
+
+The outline is fixed at RTL freeze and never grows after it. The design has not reached
+RTL freeze yet, so the outline above is the planned one.
