@@ -86,10 +86,12 @@ module pzu_gather_channel (
   end
 
   // Track registers that hold data
+  // The flags are set through reset, so that every register reloads until the selects are clear
+  // whatever the reset length.
   always_ff @(posedge clk) begin
     if (rst) begin
-      held <= '0;
-      part_held <= '0;
+      held <= '1;
+      part_held <= '1;
     end else begin
       held <= selected;
       for (int g = 0; g < GLANES; g++) begin

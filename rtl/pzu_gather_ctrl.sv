@@ -457,10 +457,19 @@ module pzu_gather_ctrl (
 
   always_ff @(posedge select_clock) begin
     cand_sel <= cand_sel_next;
-    e5_a_bytes <= e4_info.a_bytes;
     e5_bytes <= e4_info.bytes;
-    e5_shift <= 3'd0 - e4_info.tail;
     e5_idx <= e4_info.idx;
+  end
+
+  // Clear the byte-select sources, so that the idle channels shuffle known zeros after reset.
+  always_ff @(posedge select_clock) begin
+    if (rst) begin
+      e5_a_bytes <= 7'd0;
+      e5_shift <= 3'd0;
+    end else begin
+      e5_a_bytes <= e4_info.a_bytes;
+      e5_shift <= 3'd0 - e4_info.tail;
+    end
   end
 
   // Register the byte selects (E6)
