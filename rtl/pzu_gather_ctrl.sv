@@ -148,8 +148,8 @@ module pzu_gather_ctrl (
       end
 
       // Banks from boff up to the first B' bank hold slots of the next row.
-      // A window that starts at or above boff ends before it wraps back to boff, so only the
-      // wrapped case is decoded.
+      // boff is 8 or 24, so a nine-bank window that starts at or above boff ends before it
+      // wraps back to boff, and only the wrapped case is decoded.
       upper = (operation.boff > fields.b_first_bank) && ((bank >= operation.boff) || (bank < fields.b_first_bank));
 
       plan.enable[b] = a_hit || (fields.b_any && window);
