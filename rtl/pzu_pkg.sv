@@ -59,4 +59,50 @@ package pzu_pkg;
     logic [4:0] boff;
   } gather_op_t;
 
+  // write side sizing
+  localparam int LANES_LOG2 = $clog2(LANES);
+  localparam int BEAT_COUNT_BITS = 10;
+  localparam int SLOT_COUNT_BITS = 10;
+
+  // operation as the write side keeps it in its queue
+  typedef struct packed {
+    logic legal;
+    logic half;
+    logic zip;
+    logic unzip;
+    logic sign;
+    logic [1:0] sew_src;
+    logic [1:0] sew_dst;
+    logic parity_a;
+    logic parity_b;
+    logic boff_high;
+    logic [2:0] beat_slots_log2;
+    logic [1:0] passes_log2;
+    logic has_a;
+    logic has_b;
+    logic [BEAT_COUNT_BITS-1:0] last_beat_a;
+    logic [BEAT_COUNT_BITS-1:0] last_beat_b;
+    logic [2:0] last_passes_a;
+    logic [2:0] last_passes_b;
+  } ingress_op_t;
+
+  // where one pass of a source beat lands
+  typedef struct packed {
+    logic zip;
+    logic [3:0] spread;
+    logic [5:0] row;
+    logic [4:0] start;
+    logic [LANES-1:0] lanes;
+    logic [SLOT_COUNT_BITS-1:0] slot_end;
+  } placement_t;
+
+  // one pass of a source beat through the width stage
+  typedef struct packed {
+    logic [7:0] pick;
+    logic [6:0] convert;
+    logic [1:0] window;
+    logic sign;
+    placement_t place;
+  } pass_t;
+
 endpackage
