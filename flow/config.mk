@@ -1,0 +1,35 @@
+# Hornet-PZU flow settings
+
+export DESIGN_NAME = pzu
+export DESIGN_NICKNAME = pzu
+export PLATFORM = asap7
+
+# libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(abspath $(WORK_HOME)/../synth/pzu.v)
+export SDC_FILE = $(dir $(DESIGN_CONFIG))../constraints/func.sdc
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))die_size.tcl
+export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export POST_MACRO_PLACE_TCL = $(dir $(DESIGN_CONFIG))scan_swap.tcl
+export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))scan_enable_tree.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
