@@ -1,0 +1,86 @@
+# Hornet-PZU build
+
+NUM_CORES := 8
+BUILD := build/pzu
+RTL_DIR ?= rtl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+NETLIST := $(BUILD)/synth/pzu.v
+RTL_FILES := $(RTL_DIR)/pzu_pkg.sv $(filter-out $(RTL_DIR)/pzu_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
+RESULTS := $(BUILD)/flow/results/asap7/pzu/base
+PLACE := $(BUILD)/place
+SELFTEST := $(BUILD)/selftest
+LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --lef $(LEFS) --limits signoff/pzu.limits.toml
+UTILIZATION_CHECK := python3 scripts/check_utilization.py --lef $(LEFS) --netlist $(NETLIST)
+
+# Flops without a scan twin stay barred after synthesis too.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOLS)
+FLOW_KEEP_SYNTH := -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place checks check-vt check-utilization check-floorplan check-floorplan-selftest
+
+# synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(BUILD)/synth
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/synth NUM_CORES=$(NUM_CORES) SDC_FILE=constraints/func.sdc \
+	    RTL_FILES="$(RTL_FILES)" $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
+	grep -E "^(cells|registers|area|worst slack)" $(BUILD)/synth/synth.log
+
+# floorplan, macros, pins, scan swap, taps and grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) constraints/func.sdc flow/config.mk flow/die_size.tcl flow/floorplan.tcl \
+    flow/scan_twin.tcl flow/scan_swap.tcl flow/pdn.tcl
+	$(FLOW) clean_synth clean_floorplan clean_place
+	$(FLOW) floorplan
+
+# placement with scan stitching, then reports
+place: $(PLACE)/pzu.def
+
+$(PLACE)/pzu.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/place_report.tcl \
+    flow/place_image.tcl
+	$(FLOW) clean_place
+	$(FLOW) $(FLOW_KEEP_SYNTH) place
+	mkdir -p $(PLACE)
+	cp $(RESULTS)/scan_chains.txt $(PLACE)/scan_chains.txt
+	cp $(RESULTS)/3_place.odb $(PLACE)/pzu.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DIR=$(PLACE) PLACED_DB=$(RESULTS)/3_place.odb \
+	    $(LAYOUT_SHELL) flow/place_report.tcl > $(PLACE)/report.log 2>&1 || (tail -20 $(PLACE)/report.log; false)
+	PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DIR=$(PLACE) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/place_image.tcl > $(PLACE)/image.log 2>&1 || (tail -20 $(PLACE)/image.log; false)
+
+# project checks on the placed design
+checks: check-vt check-utilization check-floorplan
+
+check-vt: $(NETLIST) $(PLACE)/pzu.def
+	python3 scripts/check_vt.py $(NETLIST)
+	python3 scripts/check_vt.py $(PLACE)/pzu.def
+
+check-utilization: $(PLACE)/pzu.def
+	$(UTILIZATION_CHECK) --def $(PLACE)/pzu.def
+
+check-floorplan: $(PLACE)/pzu.def
+	$(FLOORPLAN_CHECK) --def $(PLACE)/pzu.def --config flow/config.mk --chains $(PLACE)/scan_chains.txt
+
+# Each check must fail on a doctored copy of its input.
+check-floorplan-selftest: $(PLACE)/pzu.def
+	mkdir -p $(SELFTEST)
+	sed 's/\(fakeregfile_64x64 + FIXED ( [0-9]* [0-9]* )\) FN/\1 N/' $(PLACE)/pzu.def > $(SELFTEST)/unmirrored.def
+	! $(FLOORPLAN_CHECK) --def $(SELFTEST)/unmirrored.def --config flow/config.mk --chains $(PLACE)/scan_chains.txt
+	sed 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(SELFTEST)/config.mk
+	! $(FLOORPLAN_CHECK) --def $(PLACE)/pzu.def --config $(SELFTEST)/config.mk --chains $(PLACE)/scan_chains.txt
+	sed '/^chain 3 /{n;d}' $(PLACE)/scan_chains.txt > $(SELFTEST)/scan_chains.txt
+	! $(FLOORPLAN_CHECK) --def $(PLACE)/pzu.def --config flow/config.mk --chains $(SELFTEST)/scan_chains.txt
+	sed 's/ DO [0-9]* BY 1 STEP 54 0 ;/ DO 2600 BY 1 STEP 54 0 ;/' $(PLACE)/pzu.def > $(SELFTEST)/wide_rows.def
+	! $(UTILIZATION_CHECK) --def $(SELFTEST)/wide_rows.def
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(NETLIST) > $(SELFTEST)/all_slvt.v
+	! python3 scripts/check_vt.py $(SELFTEST)/all_slvt.v
+	@echo "selftest: every check failed on its doctored input"
