@@ -50,32 +50,35 @@ proc buffer_tree {net sinks level} {
     buffer_tree $net $inputs [expr {$level + 1}]
 }
 
-# Gather every pin that scan_en reaches through buffers, then take those buffers out.
+# Gather every pin that scan_en reaches through buffers and inverter pairs, then take those cells out.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set sinks {}
-set buffers {}
-set nets [list $scan_enable]
+set repeaters {}
+set nets [list $scan_enable 0]
 while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+    lassign $nets net inverted
+    set nets [lrange $nets 2 end]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            lappend buffers $inst
-            lappend nets [[$inst findITerm Y] getNet]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            lappend repeaters $inst
+            lappend nets [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]
+        } elseif {$inverted} {
+            error "scan_enable_tree: [$inst getName] takes scan_en inverted"
         } else {
             lappend sinks $iterm
         }
     }
 }
-foreach buffer $buffers {
-    set output [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
+foreach repeater $repeaters {
+    set output [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
     odb::dbNet_destroy $output
 }
-puts "scan_enable_tree: [llength $sinks] pins, [llength $buffers] buffers taken out"
+puts "scan_enable_tree: [llength $sinks] pins, [llength $repeaters] buffers and inverters taken out"
 
 # Build the tree after the timing-driven placement, which removes the buffers that it finds, and place each at its sinks.
 buffer_tree $scan_enable $sinks 0
