@@ -20,14 +20,15 @@ module pzu_landing_fifo
 );
 
   localparam int OWED_BITS = BEAT_COUNT_BITS + 3;
+  localparam int SELECT_COPIES = 8;
 
   logic ready_q;
   logic transfer;
+  logic transfer_q;
   logic write_sel;
-  logic read_sel;
+  logic [SELECT_COPIES-1:0] read_sel;
   logic [1:0] count;
   logic [OWED_BITS-1:0] owed;
-  logic [OWED_BITS-1:0] owed_added;
   logic adding;
   logic [1:0] count_hold;
   logic [1:0] count_take;
@@ -40,27 +41,29 @@ module pzu_landing_fifo
   assign transfer = in_valid & in_ready;
 
   // Precompute both outcomes of the port transfer
-  // The source valid arrives late in the cycle, so it only picks between two finished results.
+  // The source valid arrives late in the cycle, so it only picks between two finished results. The owed count
+  // takes each transfer one cycle late for the same reason.
   assign adding = owe_valid && (owe_beats != '0);
-  assign owed_added = owed + (owe_valid ? OWED_BITS'(owe_beats) : '0);
   assign count_hold = count - {1'b0, pop};
   assign count_take = count + 2'd1 - {1'b0, pop};
-  assign ready_hold = (adding || (owed != '0)) && (count_hold != 2'd2);
-  assign ready_take = (adding || (owed > OWED_BITS'(1))) && (count_take != 2'd2);
+  assign ready_hold = (adding || (owed > OWED_BITS'(transfer_q))) && (count_hold != 2'd2);
+  assign ready_take = (adding || (owed > OWED_BITS'(transfer_q) + OWED_BITS'(1))) && (count_take != 2'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
+      transfer_q <= 1'b0;
       owed <= '0;
       count <= 2'd0;
       write_sel <= 1'b0;
-      read_sel <= 1'b0;
+      read_sel <= '0;
     end else begin
       ready_q <= transfer ? ready_take : ready_hold;
-      owed <= transfer ? owed_added - OWED_BITS'(1) : owed_added;
+      transfer_q <= transfer;
+      owed <= owed + (owe_valid ? OWED_BITS'(owe_beats) : '0) - OWED_BITS'(transfer_q);
       count <= transfer ? count_take : count_hold;
       write_sel <= write_sel ^ transfer;
-      read_sel <= read_sel ^ pop;
+      read_sel <= read_sel ^ {SELECT_COPIES{pop}};
     end
   end
 
@@ -83,6 +86,11 @@ module pzu_landing_fifo
   end
 
   assign head_valid = count != 2'd0;
-  assign head_data = entry[read_sel];
+
+  // Select the head slot by slot
+  // Each slot has its own copy of the read select, because one register cannot drive 512 multiplexers in time.
+  for (genvar k = 0; k < SELECT_COPIES; k++) begin : g_head
+    assign head_data[k*64 +: 64] = entry[read_sel[k]][k*64 +: 64];
+  end
 
 endmodule

@@ -43,8 +43,10 @@ module pzu_op_decode
     logic [3:0] grp_d;
     logic [4:0] vd;
     logic [REASON_BITS-1:0] reason;
-    logic [BEATS_BITS-1:0] beats_a;
-    logic [BEATS_BITS-1:0] beats_b;
+    logic [BEATS_BITS-1:0] whole_beats_a;
+    logic [BEATS_BITS-1:0] whole_beats_b;
+    logic part_beat_a;
+    logic part_beat_b;
     logic [13:0] nd;
     logic [12:0] count_a;
     logic [12:0] count_b;
@@ -69,6 +71,13 @@ module pzu_op_decode
   ingress_op_t entry_next;
   gather_op_t gather_next;
   logic [REASON_BITS-1:0] reason;
+  logic [BEATS_BITS-1:0] beats_a;
+  logic [BEATS_BITS-1:0] beats_b;
+  logic late_valid;
+  ingress_op_t late_entry;
+  gather_op_t late_gather;
+  logic [BEATS_BITS-1:0] late_beats_a;
+  logic [BEATS_BITS-1:0] late_beats_b;
 
   gather_op_t [OP_QUEUE_DEPTH-1:0] queue_gather;
   logic [2:0] write_ptr;
@@ -121,8 +130,6 @@ module pzu_op_decode
     logic [6:0] rest_b;
     logic [12:0] room_a;
     logic [12:0] room_b;
-    logic [13:0] rounded_a;
-    logic [13:0] rounded_b;
 
     early_next.kind = raw.kind;
     early_next.sign = raw.sign;
@@ -136,10 +143,10 @@ module pzu_op_decode
 
     // Count beats per source
     elements_mask = 6'h3f >> raw.sew_src;
-    rounded_a = {1'b0, raw.cnt_a} + {8'd0, elements_mask};
-    rounded_b = {1'b0, raw.cnt_b} + {8'd0, elements_mask};
-    early_next.beats_a = BEATS_BITS'(rounded_a >> (3'd6 - {1'b0, raw.sew_src}));
-    early_next.beats_b = BEATS_BITS'(rounded_b >> (3'd6 - {1'b0, raw.sew_src}));
+    early_next.whole_beats_a = BEATS_BITS'(raw.cnt_a >> (3'd6 - {1'b0, raw.sew_src}));
+    early_next.whole_beats_b = BEATS_BITS'(raw.cnt_b >> (3'd6 - {1'b0, raw.sew_src}));
+    early_next.part_beat_a = (raw.cnt_a[5:0] & elements_mask) != '0;
+    early_next.part_beat_b = (raw.cnt_b[5:0] & elements_mask) != '0;
 
     // Count destination elements, rounding up for the even unzip
     sum = {1'b0, raw.cnt_a} + {1'b0, raw.cnt_b} + {13'd0, raw.kind == KIND_UNZIP_EVEN};
@@ -276,28 +283,48 @@ module pzu_op_decode
     entry_next.boff_high = nab[7] ^ nab[6];
     entry_next.beat_slots_log2 = slots_log2;
     entry_next.passes_log2 = passes_log2[1:0];
-    entry_next.has_a = early.beats_a != '0;
-    entry_next.has_b = early.beats_b != '0;
-    entry_next.last_beat_a = BEAT_COUNT_BITS'(early.beats_a - 1'b1);
-    entry_next.last_beat_b = BEAT_COUNT_BITS'(early.beats_b - 1'b1);
+    beats_a = early.whole_beats_a + BEATS_BITS'(early.part_beat_a);
+    beats_b = early.whole_beats_b + BEATS_BITS'(early.part_beat_b);
+    entry_next.has_a = (early.whole_beats_a != '0) || early.part_beat_a;
+    entry_next.has_b = (early.whole_beats_b != '0) || early.part_beat_b;
+    entry_next.last_beat_a = BEAT_COUNT_BITS'(early.whole_beats_a - BEATS_BITS'(!early.part_beat_a));
+    entry_next.last_beat_b = BEAT_COUNT_BITS'(early.whole_beats_b - BEATS_BITS'(!early.part_beat_b));
+  end
+
+  // Register the decoded operation
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_valid <= 1'b0;
+      next_half <= 1'b0;
+    end else begin
+      late_valid <= early_valid;
+      if (early_valid) begin
+        next_half <= next_half ^ entry_next.legal;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_entry <= entry_next;
+    late_gather <= gather_next;
+    late_beats_a <= beats_a;
+    late_beats_b <= beats_b;
   end
 
   // Write the queue entry
-  assign queue_write = early_valid;
+  assign queue_write = late_valid;
   assign queue_write_index = write_ptr[1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= 3'd0;
-      next_half <= 1'b0;
       queue_valid <= '0;
     end else begin
-      if (early_valid) begin
+      if (late_valid) begin
         write_ptr <= write_ptr + 3'd1;
-        next_half <= next_half ^ entry_next.legal;
       end
       for (int i = 0; i < OP_QUEUE_DEPTH; i++) begin
-        if (early_valid && (write_ptr[1:0] == 2'(i))) begin
+        if (late_valid && (write_ptr[1:0] == 2'(i))) begin
           queue_valid[i] <= 1'b1;
         end else if (retire && (read_ptr[1:0] == 2'(i))) begin
           queue_valid[i] <= 1'b0;
@@ -308,18 +335,18 @@ module pzu_op_decode
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < OP_QUEUE_DEPTH; i++) begin
-      if (early_valid && (write_ptr[1:0] == 2'(i))) begin
-        queue_op[i] <= entry_next;
-        queue_gather[i] <= gather_next;
+      if (late_valid && (write_ptr[1:0] == 2'(i))) begin
+        queue_op[i] <= late_entry;
+        queue_gather[i] <= late_gather;
         queue_wrap[i] <= write_ptr[2];
       end
     end
   end
 
   // Hand new beats to the landing buffers
-  assign owe_valid = early_valid;
-  assign owe_beats_a = early.beats_a;
-  assign owe_beats_b = early.beats_b;
+  assign owe_valid = late_valid;
+  assign owe_beats_a = late_beats_a;
+  assign owe_beats_b = late_beats_b;
 
   // Report illegal operations
   always_ff @(posedge clk) begin

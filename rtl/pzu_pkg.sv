@@ -93,7 +93,8 @@ package pzu_pkg;
     logic [5:0] row;
     logic [4:0] start;
     logic [LANES-1:0] lanes;
-    logic [SLOT_COUNT_BITS-1:0] slot_end;
+    logic [SLOT_COUNT_BITS-1:0] base;
+    logic [2:0] slots_log2;
   } placement_t;
 
   // one pass of a source beat through the width stage

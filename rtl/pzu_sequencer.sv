@@ -29,6 +29,8 @@ module pzu_sequencer
 );
 
   localparam int PROGRESS_BITS = BEAT_COUNT_BITS + 2;
+  localparam int QUADS = LANES / 4;
+  localparam int QUAD_BITS = LANES_LOG2 - 2;
 
   // position of a source in its operation
   typedef struct packed {
@@ -67,7 +69,8 @@ module pzu_sequencer
     logic [SLOT_COUNT_BITS-1:0] base;
     logic region_b;
     logic [4:0] offset;
-    logic [LANES_LOG2-1:0] span;
+    logic [QUADS-1:0] quads;
+    logic [QUAD_BITS-1:0] distance;
 
     has = source_b ? op.has_b : op.has_a;
     last_beat = source_b ? op.last_beat_b : op.last_beat_a;
@@ -96,10 +99,14 @@ module pzu_sequencer
     offset = region_b ? (op.boff_high ? 5'd24 : 5'd8) : 5'd0;
     step.pass.place.start = base[4:0] + offset;
     step.pass.place.row = {op.half, region_b, base[8:5]};
-    step.pass.place.slot_end = base + (SLOT_COUNT_BITS'(1) << slots_log2);
+    step.pass.place.base = base;
+    step.pass.place.slots_log2 = slots_log2;
+    for (int quad = 0; quad < QUADS; quad++) begin
+      distance = QUAD_BITS'(quad) - step.pass.place.start[LANES_LOG2-1:2];
+      quads[quad] = ((SLOT_COUNT_BITS'(distance) << 2) >> slots_log2) == '0;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
-      span = LANES_LOG2'(lane) - step.pass.place.start[LANES_LOG2-1:0];
-      step.pass.place.lanes[lane] = step.write && ((SLOT_COUNT_BITS'(span) >> slots_log2) == '0);
+      step.pass.place.lanes[lane] = step.write && quads[lane / 4];
     end
 
     // Choose the width stage selects
@@ -121,20 +128,32 @@ module pzu_sequencer
     return step;
   endfunction
 
-  function automatic place_t advance(input place_t at, input step_t step);
+  function automatic place_t advance_in_op(input place_t at, input step_t step);
     place_t next;
     next = at;
-    if (step.done) begin
-      next.ptr = at.ptr + 3'd1;
-      next.beat = '0;
-      next.pass = '0;
-    end else if (step.last_pass) begin
+    if (step.last_pass) begin
       next.beat = at.beat + 1'b1;
       next.pass = '0;
     end else begin
       next.pass = at.pass + 2'd1;
     end
     return next;
+  endfunction
+
+  function automatic place_t advance_to_next_op(input place_t at);
+    place_t next;
+    next.ptr = at.ptr + 3'd1;
+    next.beat = '0;
+    next.pass = '0;
+    return next;
+  endfunction
+
+  function automatic logic present(
+    input logic [OP_QUEUE_DEPTH-1:0] valid,
+    input logic [OP_QUEUE_DEPTH-1:0] wrap,
+    input logic [2:0] ptr
+  );
+    return valid[ptr[1:0]] && (wrap[ptr[1:0]] == ptr[2]);
   endfunction
 
   function automatic logic lagging_a(
@@ -166,12 +185,20 @@ module pzu_sequencer
 
   place_t at_a;
   place_t at_b;
+  place_t onward_a;
+  place_t onward_b;
+  place_t next_op_a;
+  place_t next_op_b;
   place_t after_a;
   place_t after_b;
   step_t current_a;
   step_t current_b;
   step_t stay_a;
   step_t stay_b;
+  step_t onward_step_a;
+  step_t onward_step_b;
+  step_t next_op_step_a;
+  step_t next_op_step_b;
   step_t move_a;
   step_t move_b;
   logic want_a;
@@ -185,7 +212,7 @@ module pzu_sequencer
 
   // Take halves in operation order
   assign take_op = queue_op[take_ptr[1:0]];
-  assign take_present = queue_valid[take_ptr[1:0]] && (queue_wrap[take_ptr[1:0]] == take_ptr[2]);
+  assign take_present = present(queue_valid, queue_wrap, take_ptr);
   assign half_free = ~busy | half_release;
   assign take_own = take_present && take_op.legal && half_free[take_op.half];
   assign take_step = take_present && (!take_op.legal || half_free[take_op.half]);
@@ -218,21 +245,30 @@ module pzu_sequencer
   end
 
   // Describe the current pass and the one after it
-  assign after_a = advance(at_a, current_a);
-  assign after_b = advance(at_b, current_b);
+  // The next pass is described both within the operation and at the start of the next one, and the registered
+  // done flag picks, so the queue read does not wait for the pointer to advance.
+  assign onward_a = advance_in_op(at_a, current_a);
+  assign onward_b = advance_in_op(at_b, current_b);
+  assign next_op_a = advance_to_next_op(at_a);
+  assign next_op_b = advance_to_next_op(at_b);
 
-  assign stay_a = describe(queue_op[at_a.ptr[1:0]],
-                           queue_valid[at_a.ptr[1:0]] && (queue_wrap[at_a.ptr[1:0]] == at_a.ptr[2]),
+  assign stay_a = describe(queue_op[at_a.ptr[1:0]], present(queue_valid, queue_wrap, at_a.ptr),
                            owned_look[at_a.ptr[1:0]], 1'b0, at_a);
-  assign move_a = describe(queue_op[after_a.ptr[1:0]],
-                           queue_valid[after_a.ptr[1:0]] && (queue_wrap[after_a.ptr[1:0]] == after_a.ptr[2]),
-                           owned_look[after_a.ptr[1:0]], 1'b0, after_a);
-  assign stay_b = describe(queue_op[at_b.ptr[1:0]],
-                           queue_valid[at_b.ptr[1:0]] && (queue_wrap[at_b.ptr[1:0]] == at_b.ptr[2]),
+  assign onward_step_a = describe(queue_op[at_a.ptr[1:0]], present(queue_valid, queue_wrap, at_a.ptr),
+                                  owned_look[at_a.ptr[1:0]], 1'b0, onward_a);
+  assign next_op_step_a = describe(queue_op[next_op_a.ptr[1:0]], present(queue_valid, queue_wrap, next_op_a.ptr),
+                                     owned_look[next_op_a.ptr[1:0]], 1'b0, next_op_a);
+  assign stay_b = describe(queue_op[at_b.ptr[1:0]], present(queue_valid, queue_wrap, at_b.ptr),
                            owned_look[at_b.ptr[1:0]], 1'b1, at_b);
-  assign move_b = describe(queue_op[after_b.ptr[1:0]],
-                           queue_valid[after_b.ptr[1:0]] && (queue_wrap[after_b.ptr[1:0]] == after_b.ptr[2]),
-                           owned_look[after_b.ptr[1:0]], 1'b1, after_b);
+  assign onward_step_b = describe(queue_op[at_b.ptr[1:0]], present(queue_valid, queue_wrap, at_b.ptr),
+                                  owned_look[at_b.ptr[1:0]], 1'b1, onward_b);
+  assign next_op_step_b = describe(queue_op[next_op_b.ptr[1:0]], present(queue_valid, queue_wrap, next_op_b.ptr),
+                                     owned_look[next_op_b.ptr[1:0]], 1'b1, next_op_b);
+
+  assign after_a = current_a.done ? next_op_a : onward_a;
+  assign after_b = current_b.done ? next_op_b : onward_b;
+  assign move_a = current_a.done ? next_op_step_a : onward_step_a;
+  assign move_b = current_b.done ? next_op_step_b : onward_step_b;
 
   // Decide which sources go
   assign want_a = current_a.present && current_a.ok && (current_a.skip || head_valid_a);

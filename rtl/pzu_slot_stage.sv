@@ -169,8 +169,8 @@ module pzu_slot_stage
     half_b <= width_place_b.row[5];
     zip_a <= width_place_a.zip;
     zip_b <= width_place_b.zip;
-    end_a <= width_place_a.slot_end;
-    end_b <= width_place_b.slot_end;
+    end_a <= width_place_a.base + (SLOT_COUNT_BITS'(1) << width_place_a.slots_log2);
+    end_b <= width_place_b.base + (SLOT_COUNT_BITS'(1) << width_place_b.slots_log2);
   end
 
   // Count zip slots once both sources have written them
