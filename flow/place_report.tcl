@@ -29,21 +29,28 @@ report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {slew capacitance fanout} >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 
-# Report the worst path ending in each unit, named by the first level of the register names.
+# Report the worst path ending in each unit.
+proc report_units {units report stage} {
+    foreach unit [lsort $units] {
+        set endpoints [get_cells "$unit.*"]
+        set worst [lindex [find_timing_paths -to $endpoints -path_delay max] 0]
+        set slack [expr {$worst eq "" ? "none" : [format %.1f [get_property $worst slack]]}]
+        puts "place_report: $stage, worst slack into $unit, [llength $endpoints] cells: $slack ps"
+        set handle [open $report a]
+        puts $handle "\n==== worst path into $unit, [llength $endpoints] cells: $slack ps"
+        close $handle
+        report_checks -to $endpoints -path_delay max -fields {slew capacitance fanout} >> $report
+    }
+}
+
+# Collect the units from the first level of the register names.
 set units {}
 foreach cell [all_registers -edge_triggered] {
     if {[regexp {^([^.]+)\.} [get_full_name $cell] -> unit] && $unit ni $units} {
         lappend units $unit
     }
 }
-foreach unit [lsort $units] {
-    set endpoints [get_cells "$unit.*"]
-    puts "place_report: worst path into $unit, [llength $endpoints] cells"
-    set handle [open $report a]
-    puts $handle "\n==== worst path into $unit, [llength $endpoints] cells"
-    close $handle
-    report_checks -to $endpoints -path_delay max -fields {slew capacitance fanout} >> $report
-}
+report_units $units $report placement
 
 # Report the worst paths into and out of the staging macros.
 set macros [get_cells -filter "ref_name == fakeregfile_64x64"]
@@ -56,3 +63,4 @@ estimate_parasitics -global_routing
 report_wns > $out/timing_global_route.rpt
 report_tns >> $out/timing_global_route.rpt
 report_checks -path_delay max -group_path_count 3 -format end >> $out/timing_global_route.rpt
+report_units $units $out/timing_global_route.rpt "global route"
