@@ -200,6 +200,7 @@ module pzu_tb;
   bit op_hold = 1'b0;
   bit [1:0] source_hold = '0;
   int source_gap_percent[2] = '{0, 0};
+  int op_gap_percent = 0;
   int dst_mode = DST_HIGH;
   bit reset_acted = 1'b0;
   bit watchdog_pause = 1'b0;
@@ -250,10 +251,6 @@ module pzu_tb;
       mask[8*k +: 8] = {8{be[k]}};
     end
     return mask;
-  endfunction
-
-  function automatic int beats_of(op_t op, int source);
-    return source == 0 ? op.beats_a : op.beats_b;
   endfunction
 
   function automatic bit traffic_idle();
@@ -455,7 +452,9 @@ module pzu_tb;
 
     // drive the operation port, holding a presented operation until it is taken
     if (!op_valid) begin
-      if (op_queue.size() > 0 && !op_hold) begin
+      {op_kind, op_signed, op_sew_src, op_sew_dst, op_grp_a, op_grp_b, op_grp_d} = 19'(random_word());
+      {op_vs_a, op_vs_b, op_vd, op_cnt_a, op_cnt_b, op_shamt} = {random_word(), random_word()};
+      if (op_queue.size() > 0 && !op_hold && !chance(op_gap_percent)) begin
         op_valid = 1'b1;
         op_kind = op_queue[0].kind;
         op_signed = op_queue[0].sign;
@@ -477,6 +476,7 @@ module pzu_tb;
     for (int x = 0; x < 2; x++) begin
       if (!source_valid[x]) begin
         int size;
+        for (int w = 0; w < 16; w++) source_data[x][32 * w +: 32] = random_word();
         size = x == 0 ? a_queue.size() : b_queue.size();
         if (size > 0 && !source_hold[x] && !chance(source_gap_percent[x])) begin
           source_valid[x] = 1'b1;
@@ -772,15 +772,21 @@ module pzu_tb;
       if (axi_request.do_write && w_done && !b_done && axi_settled && axi_wready !== 1'b0) fail("axi_wready high before the write response was taken");
       if (axi_request.do_read && ar_done && !r_done && axi_settled && axi_arready !== 1'b0) fail("axi_arready high before the read response was taken");
 
-      // present the channels
+      // present the channels, with noise on the idle ones
       axi_age++;
+      axi_awaddr = 12'(random_word());
+      axi_wdata = random_word();
+      axi_wstrb = 4'(random_word());
+      axi_araddr = 12'(random_word());
       axi_awvalid = !aw_done && axi_age > axi_request.aw_delay;
-      axi_awaddr = axi_request.write_addr;
+      if (axi_awvalid) axi_awaddr = axi_request.write_addr;
       axi_wvalid = !w_done && axi_age > axi_request.w_delay;
-      axi_wdata = axi_request.write_data;
-      axi_wstrb = axi_request.write_strobe;
+      if (axi_wvalid) begin
+        axi_wdata = axi_request.write_data;
+        axi_wstrb = axi_request.write_strobe;
+      end
       axi_arvalid = !ar_done && axi_age > axi_request.ar_delay;
-      axi_araddr = axi_request.read_addr;
+      if (axi_arvalid) axi_araddr = axi_request.read_addr;
       if (aw_done && w_done && !b_done) write_wait++;
       if (ar_done && !r_done) read_wait++;
       axi_bready = !b_done && aw_done && w_done && write_wait > axi_request.b_delay;
@@ -819,6 +825,10 @@ module pzu_tb;
       axi_arvalid = 1'b0;
       axi_bready = 1'b0;
       axi_rready = 1'b0;
+      axi_awaddr = 12'(random_word());
+      axi_wdata = random_word();
+      axi_wstrb = 4'(random_word());
+      axi_araddr = 12'(random_word());
     end
 
     last_b_stalled = axi_bvalid === 1'b1 && !axi_bready;
@@ -971,8 +981,21 @@ module pzu_tb;
       vb = random_below(33 - gb);
       vd = random_below(33 - gd);
       op = make_op(kind, random_below(2), ss, sd, ga, gb, gd, va, vb, vd, na, nb, random_word());
+      op.shamt = 6'(random_word());
       if (op.legal) return op;
     end
+  endfunction
+
+  // Any field values, with counts held small so that the run stays short.
+  function automatic op_t random_any_op();
+    op_t op;
+    logic [31:0] fields;
+    fields = random_word();
+    op = make_op(int'(fields[2:0]), fields[3], int'(fields[5:4]), int'(fields[7:6]), random_below(10),
+                 random_below(10), random_below(10), random_below(32), random_below(32), random_below(32),
+                 random_below(600), random_below(600), random_word());
+    op.shamt = 6'(random_word());
+    return op;
   endfunction
 
   task automatic enqueue(inout op_t op);
@@ -1183,6 +1206,23 @@ module pzu_tb;
     check_regfile(name);
   endtask
 
+  // bench-made operations, a fifth of them with any field values
+  task automatic run_random_ops(int count);
+    op_t op;
+    int illegal_count;
+    illegal_count = 0;
+    for (int i = 0; i < count; i++) begin
+      if (chance(20)) op = random_any_op();
+      else op = random_legal_op(8, 24);
+      if (!op.legal) illegal_count++;
+      enqueue(op);
+    end
+    wait_idle();
+    $display("pzu_tb: %0d random operations done, %0d of them illegal", count, illegal_count);
+    check_status_fault("random operations");
+    check_regfile("random operations");
+  endtask
+
   // illegal and disabled operations
   task automatic run_illegal();
     op_t ops[$];
@@ -1336,6 +1376,7 @@ module pzu_tb;
     rst_n = 1'b1;
     tick(12);
     stall_count = '{0, 0, 0};
+    read_expect(ADDR_CONTROL, 32'h40, OKAY, "CONTROL after core reset");
     read_expect(ADDR_STATUS, 32'h0, OKAY, "STATUS after core reset");
     read_expect(ADDR_FAULT, 32'h0, OKAY, "FAULT after core reset");
     read_expect(ADDR_STALL_SRCA, 32'h0, OKAY, "STALL_SRCA after a reset with source A valid");
@@ -1830,8 +1871,10 @@ module pzu_tb;
       end
       "random": begin
         source_gap_percent = '{30, 20};
+        op_gap_percent = 20;
         dst_mode = DST_RANDOM;
         run_case("random");
+        run_random_ops(200);
       end
       "unzip": begin
         source_gap_percent = '{15, 15};
