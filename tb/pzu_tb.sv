@@ -1206,6 +1206,48 @@ module pzu_tb;
     check_regfile(name);
   endtask
 
+  // Largest legal counts for every kind and width pair, with odd counts for UNZIP.
+  task automatic run_largest_ops();
+    op_t op;
+    int count;
+    count = 0;
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int ss = 0; ss < 4; ss++) begin
+        for (int sd = 0; sd < 4; sd++) begin
+          int s, d, most_source, most_dest, na, nb, nd;
+          s = 8 << ss;
+          d = 8 << sd;
+          if (!widths_allowed(kind, s, d)) continue;
+          most_source = 32768 / s;
+          most_dest = 32768 / d;
+          case (kind)
+            ZIP: begin
+              na = most_source < most_dest / 2 ? most_source : most_dest / 2;
+              nb = na;
+            end
+            UNZIP_EVEN, UNZIP_ODD: begin
+              na = (most_source < 2 * most_dest ? most_source : 2 * most_dest) - 1;
+              nb = most_source < 2 * most_dest - na ? most_source : 2 * most_dest - na;
+            end
+            default: begin
+              na = most_source < most_dest * 3 / 4 ? most_source : most_dest * 3 / 4;
+              nb = most_source < most_dest - na ? most_source : most_dest - na;
+            end
+          endcase
+          nd = kind == UNZIP_EVEN ? (na + nb + 1) / 2 : kind == UNZIP_ODD ? (na + nb) / 2 : na + nb;
+          op = make_op(kind, ss % 2, ss, sd, (na * s + 4095) / 4096, (nb * s + 4095) / 4096, (nd * d + 4095) / 4096,
+                       0, 8, 16, na, nb, random_word());
+          if (!op.legal) fail($sformatf("largest operation is illegal: %s", describe(op)));
+          enqueue(op);
+          count++;
+        end
+      end
+    end
+    wait_idle();
+    $display("pzu_tb: %0d operations with the largest counts done", count);
+    check_regfile("largest counts");
+  endtask
+
   // bench-made operations, a fifth of them with any field values
   task automatic run_random_ops(int count);
     op_t op;
@@ -1868,6 +1910,7 @@ module pzu_tb;
         source_gap_percent = '{25, 25};
         dst_mode = DST_TOGGLE;
         run_case("widths");
+        run_largest_ops();
       end
       "random": begin
         source_gap_percent = '{30, 20};
