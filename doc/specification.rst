@@ -227,8 +227,7 @@ source beat of an operation is transferred.
      - the macros read, data valid 218 ps after the edge (estimate, typical view)
    * - E6
      - candidate
-     - per channel 8 gather lanes of 2 candidates of 64 bits, an AND-OR over the
-       channel's 16 banks
+     - per channel 9 candidates of 64 bits, each an AND-OR over the channel's 16 banks
    * - E7
      - shuffle
      - per channel a 512-bit partial beat, zero where the other channel supplies the byte
@@ -338,6 +337,14 @@ and 8 to 15 the bytes of c1.
      - c0 = B' slot t, c1 = B' slot t + 1, with t = q - NAS - 1 when m > 0, else
        t = q - NAS
      - k + r, with r = (8 - m) mod 8
+
+The c1 of lane g is always the slot that lane g + 1 reads as c0. In case J, B' slot 0 is
+the c0 of the next lane, which is in case B with t = 0. A case A lane does not use c1.
+A beat therefore has 9 candidates: candidate k is c0 of lane k for k < 8, candidate 8 is
+c1 of lane 7, and lane g picks its bytes from candidates g and g + 1. Gather control
+sends each channel a bank number and a valid bit for every candidate at E5, and a byte
+code {junction, shift} for every lane at E6 (0 and 0 in case A, 0 and r in case B, 1 and
+m in case J). Each channel decodes both beside its banks.
 
 Byte k of slot q is enabled when 8q + k < TB. A candidate that no enabled byte uses is
 not read. Case J occurs in at most one beat, the mixed beat, and case B in that beat uses

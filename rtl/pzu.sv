@@ -80,10 +80,11 @@ module pzu (
 
   logic [BANKS-1:0] rd_en;
   logic [BANKS-1:0][5:0] rd_row;
-  logic [GLANES-1:0][1:0][BANKS-1:0] cand_sel;
-  logic [GLANES-1:0][7:0][3:0] byte_sel;
-  logic [511:0] part_data_a;
+  logic [GLANES:0][4:0] cand_bank;
+  logic [GLANES:0] cand_valid;
+  logic [GLANES-1:0][3:0] byte_code;
   logic [511:0] part_data_b;
+  logic [511:0] part_data;
   logic beat_valid;
   logic [63:0] beat_be;
   logic [7:0] beat_idx;
@@ -176,9 +177,11 @@ module pzu (
     .slot_data(slot_data),
     .rd_en(rd_en[CHANNEL_BANKS-1:0]),
     .rd_row(rd_row[CHANNEL_BANKS-1:0]),
-    .cand_sel(cand_sel),
-    .byte_sel(byte_sel),
-    .part_data(part_data_a)
+    .cand_bank(cand_bank),
+    .cand_valid(cand_valid),
+    .byte_code(byte_code),
+    .part_chain(part_data_b),
+    .part_data(part_data)
   );
 
   pzu_channel #(
@@ -194,8 +197,10 @@ module pzu (
     .slot_data(slot_data),
     .rd_en(rd_en[BANKS-1:CHANNEL_BANKS]),
     .rd_row(rd_row[BANKS-1:CHANNEL_BANKS]),
-    .cand_sel(cand_sel),
-    .byte_sel(byte_sel),
+    .cand_bank(cand_bank),
+    .cand_valid(cand_valid),
+    .byte_code(byte_code),
+    .part_chain('0),
     .part_data(part_data_b)
   );
 
@@ -212,8 +217,9 @@ module pzu (
     .half_release(half_release),
     .rd_en(rd_en),
     .rd_row(rd_row),
-    .cand_sel(cand_sel),
-    .byte_sel(byte_sel),
+    .cand_bank(cand_bank),
+    .cand_valid(cand_valid),
+    .byte_code(byte_code),
     .beat_valid(beat_valid),
     .beat_be(beat_be),
     .beat_idx(beat_idx),
@@ -224,8 +230,7 @@ module pzu (
     .clk(clk),
     .rst(core_rst),
     .scan_en(scan_en),
-    .part_data_a(part_data_a),
-    .part_data_b(part_data_b),
+    .part_data(part_data),
     .beat_valid(beat_valid),
     .beat_be(beat_be),
     .beat_idx(beat_idx),

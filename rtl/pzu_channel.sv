@@ -15,21 +15,25 @@ module pzu_channel #(
 
   input  logic [pzu_pkg::CHANNEL_BANKS-1:0] rd_en,
   input  logic [pzu_pkg::CHANNEL_BANKS-1:0][5:0] rd_row,
-  input  logic [pzu_pkg::GLANES-1:0][1:0][pzu_pkg::BANKS-1:0] cand_sel,
-  input  logic [pzu_pkg::GLANES-1:0][7:0][3:0] byte_sel,
+  input  logic [pzu_pkg::GLANES:0][4:0] cand_bank,
+  input  logic [pzu_pkg::GLANES:0] cand_valid,
+  input  logic [pzu_pkg::GLANES-1:0][3:0] byte_code,
 
+  input  logic [511:0] part_chain,
   output logic [511:0] part_data
 );
 
   localparam int BANKS = pzu_pkg::CHANNEL_BANKS;
   localparam int GLANES = pzu_pkg::GLANES;
+  localparam int CANDIDATES = GLANES + 1;
 
   logic [BANKS-1:0] bank_wen;
   logic [BANKS-1:0][5:0] bank_waddr;
   logic [BANKS-1:0][63:0] bank_wdata;
   logic [BANKS-1:0][7:0] bank_wmask;
   logic [BANKS-1:0][63:0] bank_rdata;
-  logic [GLANES-1:0][1:0][BANKS-1:0] channel_sel;
+  logic [CANDIDATES-1:0][BANKS-1:0] channel_sel;
+  logic [511:0] part_own;
 
   // Write registers beside the banks
   pzu_bank_write #(
@@ -63,10 +67,12 @@ module pzu_channel #(
     );
   end
 
-  // Take this channel's candidate selects
-  for (genvar g = 0; g < GLANES; g++) begin : g_select
-    assign channel_sel[g][0] = cand_sel[g][0][BANKS*CHANNEL +: BANKS];
-    assign channel_sel[g][1] = cand_sel[g][1][BANKS*CHANNEL +: BANKS];
+  // Decode the candidate banks of this channel
+  // The decode settles while the macros read, so it adds no time to the candidate path.
+  for (genvar k = 0; k < CANDIDATES; k++) begin : g_select
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign channel_sel[k][b] = cand_valid[k] && (cand_bank[k] == 5'(BANKS * CHANNEL + b));
+    end
   end
 
   pzu_gather_channel u_gather (
@@ -75,8 +81,17 @@ module pzu_channel #(
     .scan_en(scan_en),
     .rdata(bank_rdata),
     .cand_sel(channel_sel),
-    .byte_sel(byte_sel),
-    .part_data(part_data)
+    .byte_code(byte_code),
+    .part_data(part_own)
   );
+
+  // Merge the other channel's partial beat
+  // Only channel 0 merges and channel 1 ignores its chain input, which keeps the OR beside
+  // channel 0's registers and leaves one beat bus toward the output buffer.
+  if (CHANNEL == 0) begin : g_merge
+    assign part_data = part_own | part_chain;
+  end else begin : g_last
+    assign part_data = part_own;
+  end
 
 endmodule

@@ -5,8 +5,7 @@ module pzu_egress (
   input  logic rst,
   input  logic scan_en,
 
-  input  logic [511:0] part_data_a,
-  input  logic [511:0] part_data_b,
+  input  logic [511:0] part_data,
   input  logic beat_valid,
   input  logic [63:0] beat_be,
   input  logic [7:0] beat_idx,
@@ -40,8 +39,8 @@ module pzu_egress (
   logic take_store;
   logic keep_incoming;
 
-  // Merge the two channels
-  assign incoming.data = part_data_a | part_data_b;
+  // Take the merged beat from the channels
+  assign incoming.data = part_data;
   assign incoming.be = beat_be;
   assign incoming.idx = beat_idx;
 

@@ -15,8 +15,9 @@ module pzu_gather_ctrl (
 
   output logic [pzu_pkg::BANKS-1:0] rd_en,
   output logic [pzu_pkg::BANKS-1:0][5:0] rd_row,
-  output logic [pzu_pkg::GLANES-1:0][1:0][pzu_pkg::BANKS-1:0] cand_sel,
-  output logic [pzu_pkg::GLANES-1:0][7:0][3:0] byte_sel,
+  output logic [pzu_pkg::GLANES:0][4:0] cand_bank,
+  output logic [pzu_pkg::GLANES:0] cand_valid,
+  output logic [pzu_pkg::GLANES-1:0][3:0] byte_code,
 
   output logic beat_valid,
   output logic [63:0] beat_be,
@@ -26,6 +27,7 @@ module pzu_gather_ctrl (
 
   localparam int BANKS = pzu_pkg::BANKS;
   localparam int GLANES = pzu_pkg::GLANES;
+  localparam int CANDIDATES = GLANES + 1;
   localparam int CREDITS = pzu_pkg::OUT_ENTRIES;
 
   // one legal operation with its derived sizes
@@ -217,14 +219,12 @@ module pzu_gather_ctrl (
 
   logic select_clock;
   logic e5_valid;
-  logic [BANKS-1:0] base_select;
-  logic [GLANES-1:0] c0_a;
-  logic [GLANES-1:0] c0_b;
-  logic [GLANES-1:0] c1_b;
-  logic [GLANES-1:0][1:0][BANKS-1:0] cand_sel_next;
+  logic [CANDIDATES-1:0] take_a;
+  logic [CANDIDATES-1:0] take_b;
+  logic [CANDIDATES-1:0][4:0] cand_bank_next;
   logic [6:0] e5_a_bytes;
   logic [6:0] e5_bytes;
-  logic [2:0] e5_shift;
+  logic [2:0] e5_tail;
   logic [7:0] e5_idx;
 
   logic shuffle_clock;
@@ -424,30 +424,34 @@ module pzu_gather_ctrl (
     end
   end
 
-  // Find the lanes that take A' or B' candidates
+  // Find the candidates that read A' or B' slots
+  // Candidate k is both lane k's first candidate and lane k-1's second one, which is the same
+  // slot in every case, so the two lanes' needs are ORed. Candidate 8 only ever serves lane 7.
   always_comb begin
-    for (int g = 0; g < GLANES; g++) begin
-      c0_a[g] = e4_valid && (7'(8 * g) < e4_info.a_bytes);
-      c0_b[g] = e4_valid && (7'(8 * g) >= e4_info.a_bytes) && (7'(8 * g) < e4_info.bytes);
-      c1_b[g] = e4_valid && (e4_info.tail != 3'd0) && (7'(8 * g + 8) > e4_info.a_bytes)
-                && ((7'(8 * g) + {4'd0, e4_info.tail}) < e4_info.bytes);
+    for (int k = 0; k < CANDIDATES; k++) begin
+      logic first_b;
+      logic second_b;
+      first_b = (8'(8 * k) >= {1'b0, e4_info.a_bytes}) && (8'(8 * k) < {1'b0, e4_info.bytes});
+      second_b = (e4_info.tail != 3'd0) && (8'(8 * k) > {1'b0, e4_info.a_bytes})
+                 && ((8'(8 * k) + {5'd0, e4_info.tail}) < ({1'b0, e4_info.bytes} + 8'd8));
+      take_a[k] = e4_valid && (8'(8 * k) < {1'b0, e4_info.a_bytes});
+      take_b[k] = e4_valid && (first_b || second_b);
     end
   end
 
-  // Decode the candidate banks
+  // Number the candidate banks
   always_comb begin
-    base_select = '0;
-    base_select[e4_info.b_base] = 1'b1;
-    for (int g = 0; g < GLANES; g++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        cand_sel_next[g][0][b] = (c0_a[g] && (b == 8 * e4_info.group + g)) || (c0_b[g] && base_select[(b - g + BANKS) % BANKS]);
-        cand_sel_next[g][1][b] = c1_b[g] && base_select[(b - g - 1 + BANKS) % BANKS];
+    for (int k = 0; k < CANDIDATES; k++) begin
+      if (take_a[k]) begin
+        cand_bank_next[k] = {e4_info.group, 3'(k)};
+      end else begin
+        cand_bank_next[k] = e4_info.b_base + 5'(k);
       end
     end
   end
 
   // Register the candidate selects (E5)
-  // The selects load once more after the last beat, so that they return to zero.
+  // The selects load once more after the last beat, so that the valid bits return to zero.
   pzu_clock_gate u_select_gate (
     .clk(clk),
     .enable(e4_valid | e5_valid | rst),
@@ -456,23 +460,25 @@ module pzu_gather_ctrl (
   );
 
   always_ff @(posedge select_clock) begin
-    cand_sel <= cand_sel_next;
+    cand_bank <= cand_bank_next;
     e5_bytes <= e4_info.bytes;
     e5_idx <= e4_info.idx;
   end
 
-  // Clear the byte-select sources, so that the idle channels shuffle known zeros after reset.
+  // Clear the valid bits and the byte-code sources, so that the idle channels shuffle known zeros after reset.
   always_ff @(posedge select_clock) begin
     if (rst) begin
+      cand_valid <= '0;
       e5_a_bytes <= 7'd0;
-      e5_shift <= 3'd0;
+      e5_tail <= 3'd0;
     end else begin
+      cand_valid <= take_a | take_b;
       e5_a_bytes <= e4_info.a_bytes;
-      e5_shift <= 3'd0 - e4_info.tail;
+      e5_tail <= e4_info.tail;
     end
   end
 
-  // Register the byte selects (E6)
+  // Register the byte codes (E6)
   pzu_clock_gate u_shuffle_gate (
     .clk(clk),
     .enable(e5_valid | rst),
@@ -482,12 +488,12 @@ module pzu_gather_ctrl (
 
   always_ff @(posedge shuffle_clock) begin
     for (int g = 0; g < GLANES; g++) begin
-      for (int k = 0; k < 8; k++) begin
-        if (7'(8 * g + k) < e5_a_bytes) begin
-          byte_sel[g][k] <= 4'(k);
-        end else begin
-          byte_sel[g][k] <= 4'(k) + {1'b0, e5_shift};
-        end
+      if (7'(8 * g + 8) <= e5_a_bytes) begin
+        byte_code[g] <= 4'd0;
+      end else if (7'(8 * g) < e5_a_bytes) begin
+        byte_code[g] <= {1'b1, e5_tail};
+      end else begin
+        byte_code[g] <= {1'b0, 3'd0 - e5_tail};
       end
     end
     e6_bytes <= e5_bytes;
