@@ -509,7 +509,7 @@ module pzu_tb;
     end
 
     // destination beat held until taken
-    if (last_dst_stalled && core_settled) begin
+    if (last_dst_stalled && core_settled && reset_acted) begin
       if (dst_valid !== 1'b1 || dst_data !== last_dst_data || dst_be !== last_dst_be || dst_idx !== last_dst_idx) begin
         fail("destination beat changed or dropped before dst_ready took it");
       end
@@ -555,7 +555,7 @@ module pzu_tb;
     end
 
     // destination transfer at the next edge
-    if (dst_valid === 1'b1 && dst_ready) begin
+    if (reset_acted && dst_valid === 1'b1 && dst_ready) begin
       check_destination_beat(next_edge);
       progress = 1'b1;
     end
@@ -1595,6 +1595,7 @@ module pzu_tb;
 
   // counters against the bench's own count
   task automatic check_counters(string what);
+    $display("pzu_tb: %s: stalls A %0d, B %0d, destination %0d", what, stall_count[0], stall_count[1], stall_count[2]);
     read_expect(ADDR_STALL_SRCA, 32'(stall_count[0]), OKAY, {what, ", STALL_SRCA"});
     read_expect(ADDR_STALL_SRCB, 32'(stall_count[1]), OKAY, {what, ", STALL_SRCB"});
     read_expect(ADDR_STALL_DST, 32'(stall_count[2]), OKAY, {what, ", STALL_DST"});
