@@ -45,8 +45,8 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) constraints/func.sdc flow/config.mk flow/
 # placement with scan stitching, then reports
 place: $(PLACE)/pzu.def
 
-$(PLACE)/pzu.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/place_report.tcl \
-    flow/place_image.tcl
+$(PLACE)/pzu.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/release_regions.tcl \
+    flow/place_report.tcl flow/place_image.tcl
 	$(FLOW) clean_place
 	$(FLOW) $(FLOW_KEEP_SYNTH) place
 	mkdir -p $(PLACE)

@@ -33,9 +33,9 @@ set macro_height [ord::dbu_to_microns [[$sample getMaster] getHeight]]
 set stack_pitch [expr {ceil($macro_height / 0.048) * 0.048}]
 set column_height [expr {8 * $stack_pitch}]
 
-# Size each channel for its own cells beside a column of eight macros. The channels are filled to 65%, above the
-# block's mean, because their logic is regular and local to the banks while the west region takes the port logic.
-set channel_fill 0.65
+# Size each channel for its own cells beside a column of eight macros. The channels are filled to 55%, near the
+# block's mean, so that the clock tree and the repair buffers of the bank logic find room beside it.
+set channel_fill 0.55
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set channel_area [dict create a 0.0 b 0.0]
@@ -81,6 +81,27 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     odb::dbBox_create $inst [ord::microns_to_dbu $halo_x] [ord::microns_to_dbu $halo_y] \
         [ord::microns_to_dbu $halo_x] [ord::microns_to_dbu $halo_y]
+}
+
+# Fence the bank channels' cells between their columns for global placement, so that only the slot bus, the
+# partial beats and the gather selects cross a column. The placer closes a region to every cell outside its group,
+# buffers of the clock tree and of repair too, so release_regions.tcl removes the fences before legalization.
+set column_top [expr {$core_ly + $column_height}]
+set fences [dict create \
+    channel_a [list [expr {$column_x(1) + $macro_width}] $core_ly $column_x(2) $column_top] \
+    channel_b [list [expr {$column_x(3) + $macro_width}] $core_ly $column_x(4) $column_top]]
+foreach name [dict keys $fences] {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    lassign [lmap value [dict get $fences $name] {ord::microns_to_dbu $value}] lx ly ux uy
+    odb::dbBox_create $region $lx $ly $ux $uy
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [string match "u_$name.*" [$inst getName]]} {
+            $group addInst $inst
+        }
+    }
+    puts [format "floorplan: fence %s {%s} holds %d cells" $name [dict get $fences $name] [llength [$group getInsts]]]
 }
 
 # Place the pins of one edge in order, evenly over the span, on tracks of the given layer.

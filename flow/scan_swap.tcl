@@ -12,6 +12,7 @@ foreach inst [$block getInsts] {
     set twin [scan_twin [[$inst getMaster] getName]]
     if {$twin eq ""} continue
     set name [$inst getName]
+    set group [$inst getGroup]
     set pins {}
     foreach pin {CLK D QN} {
         lappend pins $pin [[$inst findITerm $pin] getNet]
@@ -24,6 +25,9 @@ foreach inst [$block getInsts] {
         }
     }
     [$scan_flop findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     incr swapped
 }
 puts "scan_swap: $swapped flops swapped for their scan twins"
