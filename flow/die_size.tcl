@@ -9,7 +9,8 @@ set flops 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        set macro_height [ord::dbu_to_microns [$master getHeight]]
+        set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * $macro_height}]
         continue
     }
     if {[scan_twin [$master getName]] ne ""} {
@@ -41,10 +42,15 @@ set die_height [expr {2.0 * $die_width}]
 set core_width [expr {$die_width - 2.0 * $margin}]
 set core_height [expr {$die_height - 2.0 * $margin}]
 
+# Stack the macros 1.5 um apart, at a multiple of the M4 track pitch so that every macro's pins land on tracks.
+# The gaps hold no rows and carry M2 and M4 across the columns, beside M6 over the macros.
+set macro_gap 1.5
+set ::stack_pitch [expr {ceil(($macro_height + $macro_gap) / 0.048) * 0.048}]
+set ::column_height [expr {8 * $::stack_pitch - $macro_gap}]
+
 # Refuse a core too short for the macro columns with a routing strip above them.
-set column_height 224.0
-if {$core_height < $column_height + 5.0} {
-    error "die_size: core height $core_height um leaves no strip above the $column_height um macro columns"
+if {$core_height < $::column_height + 5.0} {
+    error "die_size: core height $core_height um leaves no strip above the $::column_height um macro columns"
 }
 
 set free_area [expr {$core_width * $core_height - $macro_area}]

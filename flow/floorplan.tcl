@@ -27,11 +27,10 @@ foreach channel {a b} {
 }
 set sample [dict get $banks a 0]
 set macro_width [ord::dbu_to_microns [[$sample getMaster] getWidth]]
-set macro_height [ord::dbu_to_microns [[$sample getMaster] getHeight]]
 
-# Stack the macros at a multiple of the M4 track pitch, so that every macro's pins land on tracks.
-set stack_pitch [expr {ceil($macro_height / 0.048) * 0.048}]
-set column_height [expr {8 * $stack_pitch}]
+# Take the stacking pitch of the macros and the column height from the die size step.
+set stack_pitch $::stack_pitch
+set column_height $::column_height
 
 # Size each channel for its own cells beside a column of eight macros. The channels are filled to 55%, near the
 # block's mean, so that the clock tree and the repair buffers of the bank logic find room beside it.
