@@ -50,7 +50,8 @@ proc buffer_tree {net sinks level} {
     buffer_tree $net $inputs [expr {$level + 1}]
 }
 
-# Gather every pin that scan_en reaches through buffers and inverter pairs, then take those cells out.
+# Gather every pin that scan_en reaches through buffers and inverter pairs, then take those cells out. Repair also
+# uses the clock inverters (CKINVDC), so repeaters are told by their Liberty function, not their name.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set sinks {}
@@ -62,10 +63,11 @@ while {[llength $nets]} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match INV* $master]} {
+        set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+        set inverter [expr {$cell ne "" && [get_property $cell is_inverter]}]
+        if {$inverter || ($cell ne "" && [get_property $cell is_buffer])} {
             lappend repeaters $inst
-            lappend nets [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]
+            lappend nets [[$inst findITerm Y] getNet] [expr {$inverter ? !$inverted : $inverted}]
         } elseif {$inverted} {
             error "scan_enable_tree: [$inst getName] takes scan_en inverted"
         } else {
