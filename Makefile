@@ -11,6 +11,7 @@ NETLIST := $(BUILD)/synth/pzu.v
 RTL_FILES := $(RTL_DIR)/pzu_pkg.sv $(filter-out $(RTL_DIR)/pzu_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 RESULTS := $(BUILD)/flow/results/asap7/pzu/base
 PLACE := $(BUILD)/place
+CTS := $(BUILD)/cts
 SELFTEST := $(BUILD)/selftest
 LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -23,7 +24,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
     WORK_HOME=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOLS)
 FLOW_KEEP_SYNTH := -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place checks check-vt check-utilization check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan place cts checks check-vt check-utilization check-floorplan check-floorplan-selftest
 
 # synthesis
 synth: $(NETLIST)
@@ -56,6 +57,30 @@ $(PLACE)/pzu.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_enab
 	    $(LAYOUT_SHELL) flow/place_report.tcl > $(PLACE)/report.log 2>&1 || (tail -20 $(PLACE)/report.log; false)
 	PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DIR=$(PLACE) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/place_image.tcl > $(PLACE)/image.log 2>&1 || (tail -20 $(PLACE)/image.log; false)
+
+# Time a saved stage at each corner, one session a corner as the sign-off does.
+define stage_timing
+	mkdir -p $(1)
+	for corner in slow fast; do PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(1) STAGE_DB=$(2) PARASITICS=$(3) \
+	    TIMING_CORNER=$$corner $(LAYOUT_SHELL) flow/stage_report.tcl > $(1)/report_$$corner.log 2>&1 \
+	    || { tail -20 $(1)/report_$$corner.log; exit 1; }; grep -h "^stage_report\|^clock_report" $(1)/report_$$corner.log; done
+endef
+
+# Write a saved stage as DEF for the open tools and the sign-off.
+define stage_def
+	echo "read_db $(2); write_def $(1)/pzu.def" > $(1)/write_def.tcl
+	$(LAYOUT_SHELL) $(1)/write_def.tcl > $(1)/write_def.log 2>&1
+endef
+
+# clock trees with the early macro branch, then repair at both corners
+cts: $(CTS)/pzu.def
+
+$(CTS)/pzu.def: $(PLACE)/pzu.def flow/macro_clock_detach.tcl flow/macro_clock_branch.tcl flow/clock_tree.tcl \
+    flow/clock_arrival.tcl flow/clock_report.tcl flow/stage_report.tcl
+	$(FLOW) clean_cts
+	$(FLOW) $(FLOW_KEEP_SYNTH) cts
+	$(call stage_timing,$(CTS),$(RESULTS)/4_cts.odb,placement)
+	$(call stage_def,$(CTS),$(RESULTS)/4_cts.odb)
 
 # project checks on the placed design
 checks: check-vt check-utilization check-floorplan

@@ -9,6 +9,9 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export SYNTH_NETLIST_FILES = $(abspath $(WORK_HOME)/../synth/pzu.v)
@@ -30,6 +33,14 @@ export PRE_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))release_regions.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
+
+# clock trees; the port budgets follow the built tree, so the stage's own repair waits for the SDC to be read again
+export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))macro_clock_detach.tcl
+export CTS_ARGS = -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))clock_tree.tcl
+export FUNC_SDC_FILE = $(dir $(DESIGN_CONFIG))../constraints/func.sdc
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,46 @@
+# Timing of a saved stage at one corner
+
+set platform $::env(PLATFORM_DIR)
+set out $::env(REPORT_DIR)
+set corner $::env(TIMING_CORNER)
+
+# libraries of the corner and the saved design
+define_corners $corner
+foreach vt {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_[dict get {slow SS fast FF} $corner]_nldm_2*.lib*] 0]
+    }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_db $::env(STAGE_DB)
+
+# constraints behind the built tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+# Extract a routed design, and estimate wires on a placed one.
+if {$::env(PARASITICS) eq "extraction"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/pzu_$corner.spef
+    read_spef $out/pzu_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
+
+# totals and worst paths
+set report $out/timing_$corner.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_tns -min >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay max -fields {slew capacitance fanout} >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay min -fields {slew capacitance fanout} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "stage_report: $corner, setup wns [sta::format_time [sta::worst_slack_cmd max] 1] tns [sta::format_time [sta::total_negative_slack_cmd max] 1], hold wns [sta::format_time [sta::worst_slack_cmd min] 1] tns [sta::format_time [sta::total_negative_slack_cmd min] 1]"
+
+# clock tree figures
+source [file join [file dirname [info script]] clock_report.tcl]
