@@ -12,6 +12,8 @@ RTL_FILES := $(RTL_DIR)/pzu_pkg.sv $(filter-out $(RTL_DIR)/pzu_pkg.sv,$(wildcard
 RESULTS := $(BUILD)/flow/results/asap7/pzu/base
 PLACE := $(BUILD)/place
 CTS := $(BUILD)/cts
+ROUTE := $(BUILD)/route
+FINAL := $(BUILD)/final
 SELFTEST := $(BUILD)/selftest
 LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -24,7 +26,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
     WORK_HOME=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOLS)
 FLOW_KEEP_SYNTH := -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts checks check-vt check-utilization check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan place cts route final checks check-vt check-utilization check-floorplan check-floorplan-selftest
 
 # synthesis
 synth: $(NETLIST)
@@ -47,7 +49,7 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) constraints/func.sdc flow/config.mk flow/
 place: $(PLACE)/pzu.def
 
 $(PLACE)/pzu.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/release_regions.tcl \
-    flow/place_report.tcl flow/place_image.tcl
+    flow/place_report.tcl flow/global_route_reserve.tcl flow/place_image.tcl
 	$(FLOW) clean_place
 	$(FLOW) $(FLOW_KEEP_SYNTH) place
 	mkdir -p $(PLACE)
@@ -81,6 +83,31 @@ $(CTS)/pzu.def: $(PLACE)/pzu.def flow/macro_clock_detach.tcl flow/macro_clock_br
 	$(FLOW) $(FLOW_KEEP_SYNTH) cts
 	$(call stage_timing,$(CTS),$(RESULTS)/4_cts.odb,placement)
 	$(call stage_def,$(CTS),$(RESULTS)/4_cts.odb)
+
+# Route globally, and in detail only if the global routes fit and setup misses by less than 5% of the period.
+GRT_METRICS := $(BUILD)/flow/logs/asap7/pzu/base/5_1_grt.json
+ROUTE_SLACK_FLOOR := -37
+
+route: $(ROUTE)/pzu.def
+
+$(ROUTE)/pzu.def: $(CTS)/pzu.def flow/global_route_reserve.tcl flow/routed_repair.tcl
+	$(FLOW) clean_route
+	$(FLOW) $(FLOW_KEEP_SYNTH) grt
+	python3 -c "import json, sys; slack = json.load(open('$(GRT_METRICS)'))['globalroute__timing__setup__ws']; \
+	    print(f'route: setup slack {slack:.1f} ps at global route'); sys.exit(slack < $(ROUTE_SLACK_FLOOR))"
+	$(FLOW) $(FLOW_KEEP_SYNTH) route
+	$(call stage_timing,$(ROUTE),$(RESULTS)/5_route.odb,extraction)
+	$(call stage_def,$(ROUTE),$(RESULTS)/5_route.odb)
+
+# final database, GDS with the staging macros as black boxes, and timing on extracted wires
+final: $(FINAL)/pzu.gds
+
+$(FINAL)/pzu.gds: $(ROUTE)/pzu.def
+	$(FLOW) clean_finish
+	$(FLOW) $(FLOW_KEEP_SYNTH) finish
+	$(call stage_timing,$(FINAL),$(RESULTS)/6_final.odb,extraction)
+	cp $(RESULTS)/6_final.def $(FINAL)/pzu.def
+	cp $(RESULTS)/6_final.gds $(FINAL)/pzu.gds
 
 # project checks on the placed design
 checks: check-vt check-utilization check-floorplan

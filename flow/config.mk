@@ -45,3 +45,10 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_route_reserve.tcl
+export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))routed_repair.tcl
+
+# finish; the staging macro has no layout, and the sign-off analyses the supply drop itself
+export GDS_ALLOW_EMPTY = fake.*
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
