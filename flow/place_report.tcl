@@ -57,7 +57,8 @@ set macros [get_cells -filter "ref_name == fakeregfile_64x64"]
 report_checks -to [get_pins -of_objects $macros -filter "direction == input"] -path_delay max >> $report
 report_checks -from [get_pins -of_objects $macros -filter "direction == output"] -path_delay max >> $report
 
-# congestion at global route, with timing on its wires
+# congestion at global route with the routing step's reserves, with timing on its wires
+source [file join [file dirname [info script]] global_route_reserve.tcl]
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_wns > $out/timing_global_route.rpt
