@@ -74,6 +74,12 @@ define stage_def
 	$(LAYOUT_SHELL) $(1)/write_def.tcl > $(1)/write_def.log 2>&1
 endef
 
+# Write a saved stage as Verilog, without its physical cells, for the scan simulation and the equivalence check.
+define stage_netlist
+	echo "read_db $(2); write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(1)/pzu.v" > $(1)/write_netlist.tcl
+	$(LAYOUT_SHELL) $(1)/write_netlist.tcl > $(1)/write_netlist.log 2>&1 || (tail -20 $(1)/write_netlist.log; false)
+endef
+
 # clock trees with the early macro branch, then repair at both corners
 cts: $(CTS)/pzu.def
 
@@ -136,3 +142,22 @@ check-floorplan-selftest: $(PLACE)/pzu.def
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(NETLIST) > $(SELFTEST)/all_slvt.v
 	! python3 scripts/check_vt.py $(SELFTEST)/all_slvt.v
 	@echo "selftest: every check failed on its doctored input"
+
+# Netlists of the saved stages. They hang on the databases alone, so that asking for one never reruns the flow.
+$(PLACE)/pzu.v: $(PLACE)/pzu.odb
+	$(call stage_netlist,$(PLACE),$(PLACE)/pzu.odb)
+
+$(CTS)/pzu.v: $(RESULTS)/4_cts.odb
+	$(call stage_netlist,$(CTS),$(RESULTS)/4_cts.odb)
+
+$(ROUTE)/pzu.v: $(RESULTS)/5_route.odb
+	$(call stage_netlist,$(ROUTE),$(RESULTS)/5_route.odb)
+
+$(FINAL)/pzu.v: $(RESULTS)/6_final.odb
+	$(call stage_netlist,$(FINAL),$(RESULTS)/6_final.odb)
+
+# The last layout netlist is that of the stage whose DEF was written last.
+STAGE_DEFS := $(wildcard $(PLACE)/pzu.def $(CTS)/pzu.def $(ROUTE)/pzu.def $(FINAL)/pzu.def)
+LAYOUT_STAGE := $(if $(STAGE_DEFS),$(patsubst %/,%,$(dir $(firstword $(shell ls -t $(STAGE_DEFS))))),$(PLACE))
+LAYOUT_NETLIST := $(LAYOUT_STAGE)/pzu.v
+
