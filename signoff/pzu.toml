@@ -9,7 +9,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/pzu/synth/pzu.v"
-def = "build/pzu/place/pzu.def"
+def = "build/pzu/final/pzu.def"
+gds = "build/pzu/final/pzu.gds"
 
 [[mode]]
 name = "func"
