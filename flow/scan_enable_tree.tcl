@@ -27,9 +27,9 @@ proc buffer_tree {net sinks level} {
         set band [lsort -integer -index 1 [lrange $placed $start [expr {$start + $per_band - 1}]]]
         for {set first 0} {$first < [llength $band]} {incr first $fanout} {
             set group [lrange $band $first [expr {$first + $fanout - 1}]]
-            set name "scan_en_tree_${level}_$number"
-            set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            # Keep cell and net names apart, since a Verilog reader takes a wire and a cell of one name as a clash.
+            set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_$number"]
+            set branch [odb::dbNet_create $block "scan_en_branch_${level}_$number"]
             [$buffer findITerm Y] connect $branch
             set sum_x 0
             set sum_y 0
