@@ -161,3 +161,25 @@ STAGE_DEFS := $(wildcard $(PLACE)/pzu.def $(CTS)/pzu.def $(ROUTE)/pzu.def $(FINA
 LAYOUT_STAGE := $(if $(STAGE_DEFS),$(patsubst %/,%,$(dir $(firstword $(shell ls -t $(STAGE_DEFS))))),$(PLACE))
 LAYOUT_NETLIST := $(LAYOUT_STAGE)/pzu.v
 
+# scan shift through every chain, unknowns after reset, equivalence with the RTL
+include tools/verify.mk
+
+.PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest eqcheck eqcheck-selftest
+
+scan-sim: $(LAYOUT_NETLIST) $(PLACE)/scan_chains.txt $(VERIFY)/cells.v
+	$(call scan_sim_check,$(LAYOUT_NETLIST),$(PLACE)/scan_chains.txt)
+
+scan-sim-selftest: $(LAYOUT_NETLIST) $(PLACE)/scan_chains.txt $(VERIFY)/cells.v
+	$(call scan_sim_selftest,$(LAYOUT_NETLIST),$(PLACE)/scan_chains.txt)
+
+xcheck: $(NETLIST) $(VERIFY)/cells.v
+	$(call xcheck_check,$(NETLIST))
+
+xcheck-selftest:
+	$(call xcheck_selftest)
+
+eqcheck: $(NETLIST) $(LAYOUT_NETLIST) $(VERIFY)/stages/pzu.v
+	$(call eqcheck_check,$(NETLIST),$(LAYOUT_NETLIST))
+
+eqcheck-selftest: $(NETLIST) $(VERIFY)/stages/pzu.v
+	$(call eqcheck_selftest,$(NETLIST))
