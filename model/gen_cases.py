@@ -7,11 +7,14 @@ import sys
 from pzu_model import (
     NARROW, WIDEN, ZIP, UNZIP_EVEN, UNZIP_ODD, NARROW_FXP, UNZIP_KINDS, KIND_NAMES, REGISTERS, REGISTER_BITS,
     Operation, allowed_pairs, beat_counts, dest_count, encode_record, is_legal, largest_na,
-    largest_nb, make_op, overlaps, random_legal_op, read_case_file, reasons, record_line, sew_code,
+    largest_nb, make_op, overlaps, random_legal_op, read_case_file, reasons, record_line, region_bytes,
+    sew_code,
 )
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 BEAT_LIMIT = 3000
+B_UPPER_BYTES = 2048
+SHORT_A = 5
 LEGAL_KINDS = (NARROW, WIDEN, ZIP, UNZIP_EVEN, UNZIP_ODD)
 
 
@@ -81,6 +84,12 @@ def widths_cases():
         for signed, beats in ((0, 2), (1, 6), (rng.randint(0, 1), 16)):
             op = capped_op(rng, kind, s, d, beats)
             op.signed = signed
+            ops.append(op)
+
+    # reach the upper rows of B' behind a short A'
+    for kind, s, d in all_pairs():
+        op = make_op(rng, kind, s, d, SHORT_A, largest_nb(kind, s, d, SHORT_A))
+        if region_bytes(op)[1] > B_UPPER_BYTES:
             ops.append(op)
     return ops
 
