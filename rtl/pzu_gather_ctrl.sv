@@ -508,11 +508,17 @@ module pzu_gather_ctrl (
     .gated_clock(beat_clock)
   );
 
+  // Clear them in reset, because the output head copies them and dst_be and dst_idx must be known from reset on
   always_ff @(posedge beat_clock) begin
-    for (int p = 0; p < 64; p++) begin
-      beat_be[p] <= 7'(p) < e6_bytes;
+    if (rst) begin
+      beat_be <= '0;
+      beat_idx <= '0;
+    end else begin
+      for (int p = 0; p < 64; p++) begin
+        beat_be[p] <= 7'(p) < e6_bytes;
+      end
+      beat_idx <= e6_idx;
     end
-    beat_idx <= e6_idx;
   end
 
   always_ff @(posedge clk) begin
