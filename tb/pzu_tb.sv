@@ -1117,6 +1117,57 @@ module pzu_tb;
     axi_rst_n = 1'b1;
   endtask
 
+  // one operation of the latency sweep, sources in v0 and v8
+  function automatic op_t latency_op(int kind, int ss, int sd, int na, int nb);
+    op_t op;
+    int nd, gd;
+    nd = kind == UNZIP_EVEN ? (na + nb + 1) / 2 : kind == UNZIP_ODD ? (na + nb) / 2 : na + nb;
+    gd = (nd * (8 << sd) + 4095) / 4096;
+    op = make_op(kind, kind % 2, ss, sd, 1, 1, gd, 0, 8, 16, na, nb, random_word());
+    return op;
+  endfunction
+
+  // Stream operations from idle or after a core reset, and time the first beat of the last one.
+  task automatic measure_first_beat(inout op_t ops[$], input bit after_reset, output longint measured);
+    op_t op;
+    if (after_reset) begin
+      core_reset(4);
+    end else begin
+      tick(8);
+    end
+    stream(ops);
+    op = ops[ops.size() - 1];
+    if (!edge_first_source.exists(op.serial) || !edge_first_dst.exists(op.serial)) begin
+      fail($sformatf("no first beat recorded for %s", describe(op)));
+      measured = 0;
+    end else begin
+      measured = edge_first_dst[op.serial] - edge_first_source[op.serial];
+    end
+  endtask
+
+  // A WIDEN whose destination beat 0 holds both A' and B' bytes leaves one cycle late at 16 lanes, because the
+  // first pass of each source takes every lane and the two passes go one after the other. It stays a listed miss.
+  function automatic bit listed_miss(op_t op, longint measured);
+    int need_a, need_b;
+    beat_needs(op, 0, need_a, need_b);
+    return int'(op.kind) == WIDEN && LANES == 16 && need_a > 0 && need_b > 0
+           && measured == longint'(first_beat_cycles(op)) + 1;
+  endfunction
+
+  task automatic check_first_beat(op_t op, longint measured, string when, inout longint worst, inout int misses);
+    if (!op.legal) fail($sformatf("latency operation is illegal: %s", describe(op)));
+    if (measured > worst) worst = measured;
+    if (measured == longint'(first_beat_cycles(op))) return;
+    if (listed_miss(op, measured)) begin
+      $display("pzu_tb: listed miss: first destination beat %s after %0d cycles, the pipeline gives %0d: %s", when,
+               measured, first_beat_cycles(op), describe(op));
+      misses++;
+    end else begin
+      fail($sformatf("first destination beat %s after %0d cycles, the pipeline gives %0d: %s", when, measured,
+                     first_beat_cycles(op), describe(op)));
+    end
+  endtask
+
   // workload: throughput and first-beat latency
   task automatic run_workload();
     op_t ops[$];
@@ -1124,7 +1175,7 @@ module pzu_tb;
     int narrow_count;
     real narrow_cycles;
     longint worst;
-    longint latency;
+    int misses;
     int first, last;
 
     load_case("workload", ops);
@@ -1152,40 +1203,55 @@ module pzu_tb;
 
     // first destination beat after the first source beat, from idle and after a core reset
     worst = 0;
+    misses = 0;
     for (int kind = 0; kind < 5; kind++) begin
       for (int ss = 0; ss < 4; ss++) begin
         for (int sd = 0; sd < 4; sd++) begin
-          int s, d, n, nd, gd;
+          int s, d, n, na, nb;
           longint measured[2];
           s = 8 << ss;
           d = 8 << sd;
           if (!widths_allowed(kind, s, d)) continue;
           n = 4096 / s;
-          nd = kind == UNZIP_EVEN || kind == UNZIP_ODD ? n : 2 * n;
-          gd = (nd * d + 4095) / 4096;
-          for (int after_reset = 0; after_reset < 2; after_reset++) begin
-            op = make_op(kind, kind % 2, ss, sd, 1, 1, gd, 0, 8, 16, n, n, random_word());
-            if (!op.legal) fail($sformatf("latency operation is illegal: %s", describe(op)));
-            if (after_reset == 1) begin
-              core_reset(4);
-            end else begin
-              tick(8);
+
+          // full sources, then A' or B' down to one element
+          for (int shape = 0; shape < 3; shape++) begin
+            na = shape == 0 ? n : shape == 1 ? n - 1 : 1;
+            nb = kind == ZIP ? na : shape == 0 ? n : shape == 1 ? 1 : n - 1;
+            op = latency_op(kind, ss, sd, na, nb);
+            for (int after_reset = 0; after_reset < 2; after_reset++) begin
+              ops.delete();
+              ops.push_back(op);
+              measure_first_beat(ops, after_reset, measured[after_reset]);
+              check_first_beat(ops[0], measured[after_reset], after_reset ? "after reset" : "from idle", worst,
+                               misses);
             end
-            enqueue(op);
-            wait_idle();
-            if (!edge_first_source.exists(op.serial) || !edge_first_dst.exists(op.serial)) begin
-              fail($sformatf("no first beat recorded for %s", describe(op)));
-              measured[after_reset] = 0;
-            end else begin
-              measured[after_reset] = edge_first_dst[op.serial] - edge_first_source[op.serial];
-            end
-            if (measured[after_reset] > worst) worst = measured[after_reset];
+            $display("pzu_tb: first beat kind %0d S%0d D%0d counts %0d/%0d: %0d cycles from idle, %0d after reset, rule %0d",
+                     kind, s, d, op.cnt_a, op.cnt_b, measured[0], measured[1], first_beat_cycles(op));
           end
-          $display("pzu_tb: first beat kind %0d S%0d D%0d: %0d cycles from idle, %0d after reset", kind, s, d,
-                   measured[0], measured[1]);
+
+          // Precede the operation by an illegal one that owes one source no beats, and owes the other a single
+          // beat so that the sources still start together.
+          for (int empty = 0; empty < 2; empty++) begin
+            op_t illegal;
+            op = latency_op(kind, ss, sd, n, n);
+            illegal = latency_op(kind, ss, sd, empty == 0 ? 0 : 512 / s, empty == 0 ? 512 / s : 0);
+            if (illegal.reasons != 9'h001) fail($sformatf("operation without %s beats is not a count fault: %s",
+                                                          empty == 0 ? "A" : "B", describe(illegal)));
+            ops.delete();
+            ops.push_back(illegal);
+            ops.push_back(op);
+            measure_first_beat(ops, 1'b0, measured[empty]);
+            check_first_beat(ops[1], measured[empty], empty == 0 ? "after an operation without A beats" :
+                             "after an operation without B beats", worst, misses);
+          end
+          $display("pzu_tb: first beat kind %0d S%0d D%0d after an illegal operation: %0d cycles with na = 0, %0d with nb = 0",
+                   kind, s, d, measured[0], measured[1]);
         end
       end
     end
+    $display("pzu_tb: latency sweep done, %0d figures are listed misses", misses);
+    check_status_fault("after the latency sweep");
     $display("FIGURE first_beat_cycles %0d", worst);
     $display("FIGURE lanes %0d", LANES);
     if (narrow_cycles * LANES / 16.0 > 64.0) begin

@@ -126,6 +126,63 @@ package pzu_tb_pkg;
     op.nd_beats = op.legal ? (op.nd * d + 511) / 512 : 0;
   endfunction
 
+  // region slots filled by one source beat
+  function automatic int slots_per_beat(op_t op);
+    int s, d;
+    s = 8 << op.sew_src;
+    d = 8 << op.sew_dst;
+    case (int'(op.kind))
+      ZIP: return 16 * d / s;
+      UNZIP_EVEN, UNZIP_ODD: return 4 * d / s;
+      default: return 8 * d / s;
+    endcase
+  endfunction
+
+  // A' and B' bytes of a legal operation, as gather control counts them
+  function automatic void gather_bytes(op_t op, output int nab, output int nbb);
+    int d, na, nb, parity_a, parity_b, kept_a, kept_b;
+    d = 8 << op.sew_dst;
+    na = op.cnt_a;
+    nb = op.cnt_b;
+    case (int'(op.kind))
+      ZIP: begin
+        nab = op.nd * d / 8;
+        nbb = 0;
+      end
+      UNZIP_EVEN, UNZIP_ODD: begin
+        parity_a = int'(op.kind) == UNZIP_ODD;
+        parity_b = (na + parity_a) % 2;
+        kept_a = (na - parity_a + 1) / 2;
+        kept_b = nb <= parity_b ? 0 : (nb - parity_b + 1) / 2;
+        nab = kept_a * d / 8;
+        nbb = kept_b * d / 8;
+      end
+      default: begin
+        nab = na * d / 8;
+        nbb = nb * d / 8;
+      end
+    endcase
+  endfunction
+
+  // region slots that destination beat j waits for
+  function automatic void beat_needs(op_t op, int j, output int need_a, output int need_b);
+    int nab, nbb, last_byte;
+    gather_bytes(op, nab, nbb);
+    last_byte = 64 * j + 63 < nab - 1 ? 64 * j + 63 : nab - 1;
+    need_a = 64 * j < nab ? last_byte / 8 + 1 : 0;
+    last_byte = 64 * j + 63 < nab + nbb - 1 ? 64 * j + 63 : nab + nbb - 1;
+    need_b = last_byte >= nab ? (last_byte - nab) / 8 + 1 : 0;
+  endfunction
+
+  // Cycles from E0 to the first destination beat without contention. A beat 0 that waits for a
+  // second beat of either source leaves one cycle later.
+  function automatic int first_beat_cycles(op_t op);
+    int need_a, need_b, per_beat;
+    beat_needs(op, 0, need_a, need_b);
+    per_beat = slots_per_beat(op);
+    return need_a <= per_beat && need_b <= per_beat ? 9 : 10;
+  endfunction
+
   function automatic logic [31:0] fault_word(op_t op);
     return {1'b1, 14'b0, op.reasons, op.vd, op.kind};
   endfunction
