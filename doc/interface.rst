@@ -379,9 +379,47 @@ an operation leaves before any beat of a later operation.
 
 With both sources streaming a beat per cycle and ``dst_ready`` high, back-to-back NARROW
 operations from 16 to 8 bits with na = nb = 2,048 (two 8-register groups) take 64 cycles
-each. The first destination beat of an operation is transferred at most 12 cycles after
-the edge at which its first source beat is transferred, when no other traffic holds it
-up.
+each.
+
+Latency
+-------
+
+Latency is counted from E0, the edge at which the first source beat of an operation is
+transferred. The figures below hold when you present the operation from idle or after a
+core reset in the same cycle as its first source beats, when both sources then send a
+beat in every cycle, and when ``dst_ready`` stays high.
+
+The first destination beat is transferred exactly 9 cycles after E0 when every slot that
+destination beat 0 needs is held by the first beat of each source. It is transferred
+exactly 10 cycles after E0 when beat 0 needs a second beat of either source. Beat 0
+needs needA(0) slots of A' and needB(0) slots of B', as given in the Hornet-PZU
+specification, section Scoreboard. For ZIP it needs needA(0) destination slots, and both
+sources write each of them. One source beat fills spb slots.
+
+.. list-table:: Slots per source beat
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Kind and widths
+     - spb
+   * - NARROW
+     - 4
+   * - WIDEN
+     - 16
+   * - UNZIP with D = S, D = 2S
+     - 4, 8
+   * - ZIP with D = S/2, D = S, D = 2S
+     - 8, 16, 32
+
+For example, a NARROW from 16 to 8 bits with na = nb = 256 needs 8 A' slots in beat 0,
+which two A beats hold, so its first beat leaves 10 cycles after E0. A WIDEN from 16 to
+32 bits with the same counts needs 8 A' slots, which its first A beat holds, and its
+first beat leaves after 9 cycles.
+
+An operation boundary costs no cycle. An operation that follows an illegal one meets the
+same figures, also when the illegal operation owes one source no beats (na = 0 or
+nb = 0), if you present it as soon as ``op_ready`` is high and its source beats follow
+those of the illegal operation without a gap.
 
 
 Registers
