@@ -115,6 +115,62 @@ $(FINAL)/pzu.gds: $(ROUTE)/pzu.def
 	cp $(RESULTS)/6_final.def $(FINAL)/pzu.def
 	cp $(RESULTS)/6_final.gds $(FINAL)/pzu.gds
 
+# Gate the final database in one session for each corner and mode, with the layout checks in the first.
+GATE := $(BUILD)/gate
+FLOW_REPORTS := $(BUILD)/flow/reports/asap7/pzu/base
+FLOW_LOGS := $(BUILD)/flow/logs/asap7/pzu/base
+GATE_SESSIONS := slow-func slow-shift fast-func fast-shift
+
+define flow_gate
+	rm -rf $(1) && mkdir -p $(1)
+	for session in $(GATE_SESSIONS); do corner=$${session%-*}; mode=$${session#*-}; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) GATE_DIR=$(1) GATE_DB=$(2) GATE_SDC=$(3)/$$mode.sdc GATE_CORNER=$$corner \
+	    GATE_MODE=$$mode GATE_LAYOUT=$$(test $$session = slow-func && echo 1 || echo 0) \
+	    GATE_SPEF=$(FINAL)/pzu_$$corner.spef ROUTE_DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \
+	    ROUTE_LOG=$(FLOW_LOGS)/5_2_route.log $(CHECK_SHELL) flow/flow_gate.tcl > $(1)/$$session.log 2>&1; \
+	    status=$$?; grep -h "^flow gate: " $(1)/$$session.log; \
+	    echo "flow gate item: session/$$session $$(test $$status = 0 && echo pass || echo fail) exit $$status" \
+	    >> $(1)/$$session.log; done
+	cat $(foreach session,$(GATE_SESSIONS),$(1)/$(session).log) | grep "^flow gate item: " > $(1)/items.txt
+	tclsh flow/flow_gate_tally.tcl $(1)/items.txt $(4) > $(1)/summary.txt; echo $$? > $(1)/status; cat $(1)/summary.txt
+endef
+
+gate_passed = test "$$(cat $(1)/status)" = 0
+
+# The gate hangs on the final database alone, so that it never reruns the flow.
+.PHONY: check-flow check-flow-selftest
+
+FINAL_VIEWS := $(RESULTS)/6_final.odb $(FINAL)/pzu_slow.spef $(FINAL)/pzu_fast.spef
+
+check-flow: $(FINAL_VIEWS)
+	$(call flow_gate,$(GATE),$(RESULTS)/6_final.odb,constraints,signoff/pending)
+	$(call gate_passed,$(GATE))
+
+# The gate must fail on a constraint naming a missing port, an output without a delay, a net without wires and a
+# stale pending row, and report a listed failure as pending.
+check-flow-selftest: $(FINAL_VIEWS)
+	rm -rf $(SELFTEST)/gate_input && mkdir -p $(SELFTEST)/gate_input
+	sed -e 's/get_ports dst_ready]/get_ports dst_readx]/' -e '/get_ports op_ready]/d' constraints/func.sdc \
+	    > $(SELFTEST)/gate_input/func.sdc
+	! cmp -s constraints/func.sdc $(SELFTEST)/gate_input/func.sdc
+	cp constraints/shift.sdc $(SELFTEST)/gate_input/shift.sdc
+	echo "read_db $(RESULTS)/6_final.odb; odb::dbWire_destroy [[[ord::get_db_block] findNet dst_valid] getWire]; \
+	    write_db $(SELFTEST)/gate_input/unwired.odb" > $(SELFTEST)/gate_input/unwire.tcl
+	$(CHECK_SHELL) $(SELFTEST)/gate_input/unwire.tcl > $(SELFTEST)/gate_input/unwire.log 2>&1 \
+	    || { tail -20 $(SELFTEST)/gate_input/unwire.log; false; }
+	printf '%s\n' "pzu-flow/sdc/*-func  a doctored constraint" "pzu-flow/routing/drc  a row with nothing to cover" \
+	    > $(SELFTEST)/gate_input/pending
+	$(call flow_gate,$(SELFTEST)/gate,$(SELFTEST)/gate_input/unwired.odb,$(SELFTEST)/gate_input,$(SELFTEST)/gate_input/pending)
+	! $(call gate_passed,$(SELFTEST)/gate)
+	grep -q "^flow gate: pending  sdc/slow-func " $(SELFTEST)/gate/summary.txt
+	grep -q "^flow gate: FAIL     constrained/slow-func " $(SELFTEST)/gate/summary.txt
+	grep -q "unconstrained endpoints: op_ready" $(SELFTEST)/gate/slow-func.log
+	grep -q "^flow gate: FAIL     routing/unrouted .*1 of " $(SELFTEST)/gate/summary.txt
+	grep -q "^flow gate: FAIL     pending row pzu-flow/routing/drc " $(SELFTEST)/gate/summary.txt
+	grep -q "dst_readx" $(SELFTEST)/gate/slow-func.log
+	@echo "check-flow-selftest: the gate failed on a missing port, an output without a delay, a net without wires" \
+	    "and a stale pending row"
+
 # project checks on the placed design
 checks: check-vt check-utilization check-floorplan
 
