@@ -239,3 +239,35 @@ eqcheck: $(NETLIST) $(LAYOUT_NETLIST) $(VERIFY)/stages/pzu.v
 
 eqcheck-selftest: $(NETLIST) $(VERIFY)/stages/pzu.v
 	$(call eqcheck_selftest,$(NETLIST))
+
+# Continuous integration runs these in order and stops at the first failure. The sign-off judges the bench, its
+# mutants and coverage, and the constraints and taps of the placed design.
+CI_VERIFY_STEPS := eqcheck scan-sim
+CI_STEPS := ci-signoff final check-flow ci-early checks $(CI_VERIFY_STEPS)
+SIGNOFF_OUT := build/signoff
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
+
+.PHONY: ci ci-signoff ci-early
+
+ci:
+	@passed=0; failed=0; left=" $(CI_STEPS)"; for step in $(CI_STEPS); do left=$${left# $$step}; \
+	    echo "==== ci: $$step"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	    else result=failed; failed=$$((failed + 1)); fi; \
+	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	    if [ $$result = failed ]; then echo "ci: not run:$${left:- none}"; break; fi; done; \
+	    echo "ci: $$passed passed, $$failed failed"; test $$failed = 0
+
+# Run some checks of the sign-off, and fail on anything short of a partial verdict.
+define signoff_checks
+	mkdir -p $(SIGNOFF_OUT)
+	{ signoff run signoff/pzu.toml $(1) --out $(2); echo $$? > $(2).status; } 2>&1 | tee $(2).log
+	test "$$(cat $(2).status)" = 0
+	tail -1 $(2).log | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"
+endef
+
+ci-signoff:
+	$(call signoff_checks,--only $(CI_SIGNOFF_CHECKS),$(SIGNOFF_OUT)/ci)
+
+ci-early:
+	$(call signoff_checks,--early $(PLACE)/pzu.def,$(SIGNOFF_OUT)/early)
