@@ -391,7 +391,10 @@ beat in every cycle, and when ``dst_ready`` stays high.
 
 The first destination beat is transferred exactly 9 cycles after E0 when every slot that
 destination beat 0 needs is held by the first beat of each source. It is transferred
-exactly 10 cycles after E0 when beat 0 needs a second beat of either source. Beat 0
+exactly 10 cycles after E0 when beat 0 needs a second beat of either source. A WIDEN
+beat 0 that needs slots of both A' and B' also leaves after 10 cycles, because each WIDEN
+pass takes all 16 lanes, so the first passes of the two sources are written in
+consecutive cycles. Beat 0
 needs needA(0) slots of A' and needB(0) slots of B', as given in the Hornet-PZU
 specification, section Scoreboard. For ZIP it needs needA(0) destination slots, and both
 sources write each of them. One source beat fills spb slots.

@@ -1145,24 +1145,10 @@ module pzu_tb;
     end
   endtask
 
-  // A WIDEN whose destination beat 0 holds both A' and B' bytes leaves one cycle late at 16 lanes, because the
-  // first pass of each source takes every lane and the two passes go one after the other. It stays a listed miss.
-  function automatic bit listed_miss(op_t op, longint measured);
-    int need_a, need_b;
-    beat_needs(op, 0, need_a, need_b);
-    return int'(op.kind) == WIDEN && LANES == 16 && need_a > 0 && need_b > 0
-           && measured == longint'(first_beat_cycles(op)) + 1;
-  endfunction
-
-  task automatic check_first_beat(op_t op, longint measured, string when, inout longint worst, inout int misses);
+  task automatic check_first_beat(op_t op, longint measured, string when, inout longint worst);
     if (!op.legal) fail($sformatf("latency operation is illegal: %s", describe(op)));
     if (measured > worst) worst = measured;
-    if (measured == longint'(first_beat_cycles(op))) return;
-    if (listed_miss(op, measured)) begin
-      $display("pzu_tb: listed miss: first destination beat %s after %0d cycles, the pipeline gives %0d: %s", when,
-               measured, first_beat_cycles(op), describe(op));
-      misses++;
-    end else begin
+    if (measured != longint'(first_beat_cycles(op))) begin
       fail($sformatf("first destination beat %s after %0d cycles, the pipeline gives %0d: %s", when, measured,
                      first_beat_cycles(op), describe(op)));
     end
@@ -1175,7 +1161,6 @@ module pzu_tb;
     int narrow_count;
     real narrow_cycles;
     longint worst;
-    int misses;
     int first, last;
 
     load_case("workload", ops);
@@ -1203,7 +1188,6 @@ module pzu_tb;
 
     // first destination beat after the first source beat, from idle and after a core reset
     worst = 0;
-    misses = 0;
     for (int kind = 0; kind < 5; kind++) begin
       for (int ss = 0; ss < 4; ss++) begin
         for (int sd = 0; sd < 4; sd++) begin
@@ -1223,8 +1207,7 @@ module pzu_tb;
               ops.delete();
               ops.push_back(op);
               measure_first_beat(ops, after_reset, measured[after_reset]);
-              check_first_beat(ops[0], measured[after_reset], after_reset ? "after reset" : "from idle", worst,
-                               misses);
+              check_first_beat(ops[0], measured[after_reset], after_reset ? "after reset" : "from idle", worst);
             end
             $display("pzu_tb: first beat kind %0d S%0d D%0d counts %0d/%0d: %0d cycles from idle, %0d after reset, rule %0d",
                      kind, s, d, op.cnt_a, op.cnt_b, measured[0], measured[1], first_beat_cycles(op));
@@ -1243,14 +1226,14 @@ module pzu_tb;
             ops.push_back(op);
             measure_first_beat(ops, 1'b0, measured[empty]);
             check_first_beat(ops[1], measured[empty], empty == 0 ? "after an operation without A beats" :
-                             "after an operation without B beats", worst, misses);
+                             "after an operation without B beats", worst);
           end
           $display("pzu_tb: first beat kind %0d S%0d D%0d after an illegal operation: %0d cycles with na = 0, %0d with nb = 0",
                    kind, s, d, measured[0], measured[1]);
         end
       end
     end
-    $display("pzu_tb: latency sweep done, %0d figures are listed misses", misses);
+    $display("pzu_tb: latency sweep done");
     check_status_fault("after the latency sweep");
     $display("FIGURE first_beat_cycles %0d", worst);
     $display("FIGURE lanes %0d", LANES);

@@ -175,12 +175,16 @@ package pzu_tb_pkg;
   endfunction
 
   // Cycles from E0 to the first destination beat without contention. A beat 0 that waits for a
-  // second beat of either source leaves one cycle later.
+  // second beat of either source leaves one cycle later. So does a WIDEN beat 0 that needs both
+  // sources at 16 lanes, because each WIDEN pass takes every lane and the two first passes are
+  // written one after the other.
   function automatic int first_beat_cycles(op_t op);
     int need_a, need_b, per_beat;
     beat_needs(op, 0, need_a, need_b);
     per_beat = slots_per_beat(op);
-    return need_a <= per_beat && need_b <= per_beat ? 9 : 10;
+    if (need_a > per_beat || need_b > per_beat) return 10;
+    if (op.kind == 3'd1 && per_beat >= pzu_pkg::LANES && need_a > 0 && need_b > 0) return 10;
+    return 9;
   endfunction
 
   function automatic logic [31:0] fault_word(op_t op);
