@@ -70,6 +70,10 @@ def clock_root(net, design, macros, pins, nets):
     return None
 
 
+# Repair also uses the clock inverters (CKINVDC) and hold buffers (HB) as repeaters.
+REPEATERS = ("BUF", "INV", "CKINV", "HB")
+
+
 def through_buffers(net, design, pins, nets, want_pin):
     """Return the (instance, pin) loads of a net, looking through buffers and inverters."""
     found = []
@@ -77,7 +81,7 @@ def through_buffers(net, design, pins, nets, want_pin):
         if instance == "PIN":
             continue
         master = design.components[instance]["master"]
-        if master.startswith(("BUF", "INV")) and pin == "A":
+        if master.startswith(REPEATERS) and pin == "A":
             found += through_buffers(pins[instance]["Y"], design, pins, nets, want_pin)
         elif pin == want_pin:
             found.append((instance, pin))
@@ -89,7 +93,7 @@ def reaches_port(net, port, design, pins, nets):
     for instance, pin in nets.get(net, []):
         if instance == "PIN" and pin == port:
             return True
-        if instance != "PIN" and design.components[instance]["master"].startswith(("BUF", "INV")) and pin == "A":
+        if instance != "PIN" and design.components[instance]["master"].startswith(REPEATERS) and pin == "A":
             if reaches_port(pins[instance]["Y"], port, design, pins, nets):
                 return True
     return False
