@@ -32,6 +32,29 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; scan_out is tied low in the RTL"
 
+# AXI4-Lite fields that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+         "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "every writable field lies in bits 7 to 0, so the upper data bytes and their strobes are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, whose low bit is 0"
+
+# shift amount of the final revision's fixed-point narrowing
+[[allow]]
+what = "unread_input"
+names = ["op_shamt"]
+reason = "the base revision has no fixed-point narrowing, so it ignores the shift amount that the issue queue sends"
+
 # resets are asynchronous at the pins and reach only their two-flop synchronizers
 [[crossing]]
 scheme = "reset"
@@ -39,8 +62,3 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "asynchronous reset pins, each synchronized by two flops in its own domain; scan shift does not bypass them"
