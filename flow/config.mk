@@ -34,6 +34,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 
+# Repair slew and load with 10% in hand, since the sign-off's extraction put a scan enable net 2% over the limit
+# that the flow had met (run r07).
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # clock trees; the port budgets follow the built tree, so the stage's own repair waits for the SDC to be read again
 export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))macro_clock_detach.tcl
 export CTS_ARGS = -max_skew 30
@@ -46,7 +51,6 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_route_reserve.tcl
-export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))routed_repair.tcl
 
 # finish; the staging macro has no layout, and the sign-off analyses the supply drop itself
 export GDS_ALLOW_EMPTY = fake.*
