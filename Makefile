@@ -19,6 +19,7 @@ LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/
     $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --lef $(LEFS) --limits signoff/pzu.limits.toml
 UTILIZATION_CHECK := python3 scripts/check_utilization.py --lef $(LEFS) --netlist $(NETLIST)
+COLUMN_USAGE := python3 scripts/column_usage.py --lef $(LEFS) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # Flops without a scan twin stay barred after synthesis too.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
@@ -96,7 +97,7 @@ ROUTE_SLACK_FLOOR := -37
 
 route: $(ROUTE)/pzu.def
 
-$(ROUTE)/pzu.def: $(CTS)/pzu.def flow/global_route_reserve.tcl flow/routed_repair.tcl
+$(ROUTE)/pzu.def: $(CTS)/pzu.def flow/global_route_reserve.tcl tools/routed_repair.tcl
 	$(FLOW) clean_route
 	$(FLOW) $(FLOW_KEEP_SYNTH) grt
 	python3 -c "import json, sys; slack = json.load(open('$(GRT_METRICS)'))['globalroute__timing__setup__ws']; \
@@ -197,6 +198,7 @@ check-floorplan-selftest: $(PLACE)/pzu.def
 	! $(UTILIZATION_CHECK) --def $(SELFTEST)/wide_rows.def
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(NETLIST) > $(SELFTEST)/all_slvt.v
 	! python3 scripts/check_vt.py $(SELFTEST)/all_slvt.v
+	! $(COLUMN_USAGE) --def $(PLACE)/pzu.def
 	@echo "selftest: every check failed on its doctored input"
 
 # Netlists of the saved stages. They hang on the databases alone, so that asking for one never reruns the flow.
@@ -271,3 +273,41 @@ ci-signoff:
 
 ci-early:
 	$(call signoff_checks,--early $(PLACE)/pzu.def,$(SIGNOFF_OUT)/early)
+
+# Figures of the routed layout that the sign-off does not give: utilization, SLVT share, track use over the macro
+# columns, and the final stage's hold at the macro inputs, clock arrivals and skew at both corners.
+FIGURES := $(BUILD)/figures
+
+.PHONY: layout-figures
+
+# Run a report into a file and show it, keeping the report's exit status.
+report_to = $(1) > $(2); status=$$?; cat $(2); exit $$status
+
+layout-figures: $(FINAL)/pzu.gds
+	mkdir -p $(FIGURES)
+	$(call report_to,$(UTILIZATION_CHECK) --def $(FINAL)/pzu.def --routed,$(FIGURES)/utilization.txt)
+	$(call report_to,python3 scripts/check_vt.py $(FINAL)/pzu.def,$(FIGURES)/vt.txt)
+	$(call report_to,$(COLUMN_USAGE) --def $(FINAL)/pzu.def,$(FIGURES)/column_usage.txt)
+	grep -h "^stage_report\|^clock_report" $(FINAL)/report_slow.log $(FINAL)/report_fast.log > $(FIGURES)/timing.txt
+	cat $(FIGURES)/timing.txt
+	grep -q "^stage_report: fast, macro input hold worst" $(FIGURES)/timing.txt
+	grep -q "^clock_report: fast, macro branch ahead" $(FIGURES)/timing.txt
+
+# The whole sign-off from a clean build, then the project's own checks. Every step runs once the layout is built,
+# and the target fails unless each passes and the sign-off's verdict is SIGNOFF PASS.
+SIGNOFF_STEPS := final whole-signoff check-flow checks layout-figures eqcheck scan-sim xcheck
+
+.PHONY: signoff whole-signoff
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do echo "==== signoff: $$step"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; failed="$$failed $$step"; fi; \
+	    echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	    if [ $$step = final ] && [ $$result = failed ]; then break; fi; done; \
+	    echo "signoff: failed:$${failed:- none}"; test -z "$$failed"
+
+whole-signoff: $(FINAL)/pzu.gds
+	mkdir -p $(SIGNOFF_OUT)
+	{ signoff run signoff/pzu.toml --record --out $(SIGNOFF_OUT)/pzu; echo $$? > $(SIGNOFF_OUT)/pzu.status; } 2>&1 \
+	    | tee $(SIGNOFF_OUT)/pzu.log
+	tail -1 $(SIGNOFF_OUT)/pzu.log | grep -q "^SIGNOFF PASS"

@@ -42,5 +42,21 @@ report_checks -path_delay min -fields {slew capacitance fanout} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts "stage_report: $corner, setup wns [sta::format_time [sta::worst_slack_cmd max] 1] tns [sta::format_time [sta::total_negative_slack_cmd max] 1], hold wns [sta::format_time [sta::worst_slack_cmd min] 1] tns [sta::format_time [sta::total_negative_slack_cmd min] 1]"
 
+# hold at the staging macros' inputs
+set worst_pin ""
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && ($worst_pin eq "" || $slack < $worst_slack)} {
+        set worst_slack $slack
+        set worst_pin [get_full_name $pin]
+    }
+}
+if {$worst_pin eq ""} {
+    puts "stage_report: FAIL, no timed input pin on a staging macro"
+    exit 1
+}
+puts "stage_report: $corner, macro input hold worst [format %.1f $worst_slack] at $worst_pin"
+report_checks -path_delay min -to [get_pins $worst_pin] -format full_clock_expanded >> $report
+
 # clock tree figures
 source [file join [file dirname [info script]] clock_report.tcl]

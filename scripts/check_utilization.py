@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--target", type=float, default=53.5)
     parser.add_argument("--tolerance", type=float, default=0.5)
     parser.add_argument("--placed-max", type=float, default=57.0)
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed: report its cell area, which the clock trees and repairs have grown")
     args = parser.parse_args()
 
     print(f"utilization: reading {args.def_file}")
@@ -40,12 +42,16 @@ def main():
     placed = 100.0 * cells / free
     print(f"utilization: netlist after scan swap {netlist:.1f} um2, {taps} taps {tap_area:.1f} um2")
     print(f"utilization: netlist and taps {sized:.2f}% (target {args.target} +- {args.tolerance}%)")
-    print(f"utilization: placed with buffers and repairs {cells:.1f} um2, {placed:.2f}% (at most {args.placed_max}%)")
     failed = False
     if abs(sized - args.target) > args.tolerance:
         print("utilization: FAIL, the core is not sized for the target")
         failed = True
-    if placed > args.placed_max:
+    if args.routed:
+        print(f"utilization: routed with clock trees, buffers and repairs {cells:.1f} um2, {placed:.2f}%, "
+              f"{100.0 * (cells - netlist - tap_area) / (netlist + tap_area):.1f}% over the netlist and taps")
+    else:
+        print(f"utilization: placed with buffers and repairs {cells:.1f} um2, {placed:.2f}% (at most {args.placed_max}%)")
+    if not args.routed and placed > args.placed_max:
         print("utilization: FAIL, placement has grown the cells past the limit")
         failed = True
     if failed:

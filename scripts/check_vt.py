@@ -6,6 +6,8 @@ import sys
 
 import layout
 
+PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -18,7 +20,8 @@ def main():
         cells = [component["master"] for component in layout.read_def(args.design).components.values()]
     else:
         cells = layout.read_netlist_cells(args.design)
-    standard = [cell for cell in cells if "_ASAP7_75t_" in cell]
+    # Fill, decap and tap cells carry no logic.
+    standard = [cell for cell in cells if "_ASAP7_75t_" in cell and not cell.startswith(PHYSICAL_ONLY)]
     if not standard:
         print("vt: FAIL, no standard cells found")
         return 1

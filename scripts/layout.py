@@ -112,7 +112,12 @@ def read_def(path):
 
 
 def is_standard_cell(macro):
-    return macro.cls.startswith("CORE")
+    return macro.cls.startswith("CORE") and not is_physical_only(macro)
+
+
+def is_physical_only(macro):
+    """Fill and decap cells carry no logic."""
+    return macro.cls == "CORE SPACER"
 
 
 def standard_cell_area(design, macros):
