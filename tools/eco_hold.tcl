@@ -1,0 +1,29 @@
+# Hold ECO at the fast corner
+
+# With both corners in one session, each port budget counts from one register that suits both corners, which at the
+# fast corner arrives up to 16 ps after the mean and hides hold misses at the input ports. The sign-off times one
+# corner a session, so hold is mended here the same way, on the routed database, before fill.
+set platform $::env(PLATFORM_DIR)
+
+# libraries of the fast corner
+define_corners fast
+foreach vt {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*] 0]
+    }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_db $::env(ECO_DB)
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+
+# constraints behind the built tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Repair hold with a margin, route the changed nets again and extract once more.
+repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+write_db $::env(ECO_DB)
