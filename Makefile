@@ -27,12 +27,29 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
     WORK_HOME=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOLS)
 FLOW_KEEP_SYNTH := -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
+.DEFAULT_GOAL := synth
 .PHONY: synth floorplan place cts route final checks check-vt check-utilization check-floorplan check-floorplan-selftest
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when their content changes, so a fresh
+# checkout or a touched file reruns no stage.
+STAMPS := $(BUILD)/stamps
+
+define content_stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
 
 # synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl))
+
+$(NETLIST): $(STAMPS)/synth
 	mkdir -p $(BUILD)/synth
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/synth NUM_CORES=$(NUM_CORES) SDC_FILE=constraints/func.sdc \
 	    RTL_FILES="$(RTL_FILES)" $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
@@ -41,16 +58,21 @@ $(NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 # floorplan, macros, pins, scan swap, taps and grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(NETLIST) constraints/func.sdc flow/config.mk flow/die_size.tcl flow/floorplan.tcl \
-    flow/scan_twin.tcl flow/scan_swap.tcl flow/pdn.tcl
+$(eval $(call content_stamp,floorplan,$(NETLIST) constraints/func.sdc flow/config.mk flow/die_size.tcl flow/floorplan.tcl \
+    flow/scan_twin.tcl flow/scan_swap.tcl flow/pdn.tcl))
+$(STAMPS)/floorplan: $(NETLIST)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(FLOW) clean_synth clean_floorplan clean_place
 	$(FLOW) floorplan
 
 # placement with scan stitching, then reports
 place: $(PLACE)/pzu.def
 
-$(PLACE)/pzu.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/release_regions.tcl \
-    flow/place_report.tcl flow/global_route_reserve.tcl flow/place_image.tcl
+$(eval $(call content_stamp,place,flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/release_regions.tcl \
+    flow/place_report.tcl flow/global_route_reserve.tcl flow/place_image.tcl))
+
+$(PLACE)/pzu.def: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(FLOW) clean_place
 	$(FLOW) $(FLOW_KEEP_SYNTH) place
 	mkdir -p $(PLACE)
@@ -71,6 +93,7 @@ endef
 
 # Write a saved stage as DEF for the open tools and the sign-off.
 define stage_def
+	mkdir -p $(1)
 	echo "read_db $(2); write_def $(1)/pzu.def" > $(1)/write_def.tcl
 	$(LAYOUT_SHELL) $(1)/write_def.tcl > $(1)/write_def.log 2>&1
 endef
@@ -81,40 +104,70 @@ define stage_netlist
 	$(LAYOUT_SHELL) $(1)/write_netlist.tcl > $(1)/write_netlist.log 2>&1 || (tail -20 $(1)/write_netlist.log; false)
 endef
 
-# clock trees with the early macro branch, then repair at both corners
-cts: $(CTS)/pzu.def
+# Stage reports hang on the saved stage and on their own scripts, so that changing a report never reruns the flow.
+$(eval $(call content_stamp,report,flow/stage_report.tcl flow/clock_report.tcl flow/clock_arrival.tcl constraints/func.sdc))
 
-$(CTS)/pzu.def: $(PLACE)/pzu.def flow/macro_clock_detach.tcl flow/macro_clock_branch.tcl flow/clock_tree.tcl \
-    flow/clock_arrival.tcl flow/clock_report.tcl flow/stage_report.tcl
+# clock trees with the early macro branch, then repair at both corners
+cts: $(CTS)/pzu.def $(CTS)/report_fast.log
+
+$(eval $(call content_stamp,cts,flow/macro_clock_detach.tcl flow/macro_clock_branch.tcl flow/clock_tree.tcl \
+    flow/clock_arrival.tcl))
+
+$(CTS)/pzu.def: $(PLACE)/pzu.def $(STAMPS)/cts
 	$(FLOW) clean_cts
 	$(FLOW) $(FLOW_KEEP_SYNTH) cts
-	$(call stage_timing,$(CTS),$(RESULTS)/4_cts.odb,placement)
 	$(call stage_def,$(CTS),$(RESULTS)/4_cts.odb)
+
+$(CTS)/report_fast.log: $(CTS)/pzu.def $(STAMPS)/report
+	$(call stage_timing,$(CTS),$(RESULTS)/4_cts.odb,placement)
 
 # Route globally, and in detail only if the global routes fit and setup misses by less than 5% of the period.
 GRT_METRICS := $(BUILD)/flow/logs/asap7/pzu/base/5_1_grt.json
 ROUTE_SLACK_FLOOR := -37
 
-route: $(ROUTE)/pzu.def
+route: $(ROUTE)/pzu.def $(ROUTE)/report_fast.log
 
-$(ROUTE)/pzu.def: $(CTS)/pzu.def flow/global_route_reserve.tcl tools/routed_repair.tcl
+$(eval $(call content_stamp,route,flow/global_route_reserve.tcl tools/routed_repair.tcl tools/eco_hold.tcl))
+
+$(ROUTE)/pzu.def: $(CTS)/pzu.def $(STAMPS)/route
 	$(FLOW) clean_route
 	$(FLOW) $(FLOW_KEEP_SYNTH) grt
 	python3 -c "import json, sys; slack = json.load(open('$(GRT_METRICS)'))['globalroute__timing__setup__ws']; \
 	    print(f'route: setup slack {slack:.1f} ps at global route'); sys.exit(slack < $(ROUTE_SLACK_FLOOR))"
 	$(FLOW) $(FLOW_KEEP_SYNTH) route
-	$(call stage_timing,$(ROUTE),$(RESULTS)/5_route.odb,extraction)
+	$(MAKE) --no-print-directory route-eco
 	$(call stage_def,$(ROUTE),$(RESULTS)/5_route.odb)
 
+# Mend hold on the routed database at the fast corner alone, then lay the fill cells again.
+ECO_HOLD_MARGIN := 8
+
+.PHONY: route-eco
+
+route-eco:
+	mkdir -p $(ROUTE)
+	cp $(RESULTS)/5_2_route.odb $(ROUTE)/before_eco.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ECO_HOLD) > $(ROUTE)/eco.log 2>&1 || { tail -20 $(ROUTE)/eco.log; exit 1; }
+	grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco.log | tail -3
+	$(FLOW) $(FLOW_KEEP_SYNTH) do-5_3_fillcell do-5_route
+
+$(ROUTE)/report_fast.log: $(ROUTE)/pzu.def $(STAMPS)/report
+	$(call stage_timing,$(ROUTE),$(RESULTS)/5_route.odb,extraction)
+
 # final database, GDS with the staging macros as black boxes, and timing on extracted wires
-final: $(FINAL)/pzu.gds
+final: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 
 $(FINAL)/pzu.gds: $(ROUTE)/pzu.def
 	$(FLOW) clean_finish
 	$(FLOW) $(FLOW_KEEP_SYNTH) finish
-	$(call stage_timing,$(FINAL),$(RESULTS)/6_final.odb,extraction)
 	cp $(RESULTS)/6_final.def $(FINAL)/pzu.def
 	cp $(RESULTS)/6_final.gds $(FINAL)/pzu.gds
+
+$(FINAL)/report_fast.log: $(FINAL)/pzu.gds $(STAMPS)/report
+	$(call stage_timing,$(FINAL),$(RESULTS)/6_final.odb,extraction)
+
+# The final report extracts the parasitics of both corners.
+$(FINAL)/pzu_slow.spef $(FINAL)/pzu_fast.spef: $(FINAL)/report_fast.log ;
 
 # Gate the final database in one session for each corner and mode, with the layout checks in the first.
 GATE := $(BUILD)/gate
@@ -283,7 +336,7 @@ FIGURES := $(BUILD)/figures
 # Run a report into a file and show it, keeping the report's exit status.
 report_to = $(1) > $(2); status=$$?; cat $(2); exit $$status
 
-layout-figures: $(FINAL)/pzu.gds
+layout-figures: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 	mkdir -p $(FIGURES)
 	$(call report_to,$(UTILIZATION_CHECK) --def $(FINAL)/pzu.def --routed,$(FIGURES)/utilization.txt)
 	$(call report_to,python3 scripts/check_vt.py $(FINAL)/pzu.def,$(FIGURES)/vt.txt)
@@ -306,7 +359,7 @@ signoff:
 	    if [ $$step = final ] && [ $$result = failed ]; then break; fi; done; \
 	    echo "signoff: failed:$${failed:- none}"; test -z "$$failed"
 
-whole-signoff: $(FINAL)/pzu.gds
+whole-signoff: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 	mkdir -p $(SIGNOFF_OUT)
 	{ signoff run signoff/pzu.toml --record --out $(SIGNOFF_OUT)/pzu; echo $$? > $(SIGNOFF_OUT)/pzu.status; } 2>&1 \
 	    | tee $(SIGNOFF_OUT)/pzu.log
