@@ -45,6 +45,7 @@ puts "stage_report: $corner, setup wns [sta::format_time [sta::worst_slack_cmd m
 # hold at the staging macros' inputs
 set worst_pin ""
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] -filter "direction == input"] {
+    if {[string match *clk [get_full_name $pin]]} continue
     set slack [get_property $pin slack_min]
     if {[string is double -strict $slack] && ($worst_pin eq "" || $slack < $worst_slack)} {
         set worst_slack $slack
