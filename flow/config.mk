@@ -19,6 +19,8 @@ export SDC_FILE = $(dir $(DESIGN_CONFIG))../constraints/func.sdc
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))die_size.tcl
+# outline frozen at RTL freeze: 122.85 x 245.70 um, sized at 53.6% for the base netlist
+export FROZEN_DIE_WIDTH = 122.85
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

@@ -36,8 +36,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set taps [expr {int($rows * ($core_width / (2.0 * $tap_distance) + 4))}]
 }
 
-# Snap the die width to 0.27 um so that core width and height land on sites and rows.
+# Snap the die width to 0.27 um so that core width and height land on sites and rows. From RTL freeze on, the
+# outline is the frozen one, whatever the netlist holds.
 set die_width [expr {round(($core_width + 2.0 * $margin) / 0.27) * 0.27}]
+if {[info exists ::env(FROZEN_DIE_WIDTH)]} {
+    puts [format "die_size: the netlist asks for a die %.3f um wide; the frozen outline is %.3f um" $die_width \
+        $::env(FROZEN_DIE_WIDTH)]
+    set die_width $::env(FROZEN_DIE_WIDTH)
+}
 set die_height [expr {2.0 * $die_width}]
 set core_width [expr {$die_width - 2.0 * $margin}]
 set core_height [expr {$die_height - 2.0 * $margin}]

@@ -20,6 +20,17 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# outline frozen at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 122.84
+max = 122.86
+
+[[goal]]
+figure = "die_height_um"
+min = 245.69
+max = 245.71
+
 # staging-buffer bank: the kit's model has other ports than its LEF
 [[macro]]
 name = "fakeregfile_64x64"
