@@ -1,6 +1,6 @@
-========
+===========
 Run records
-========
+===========
 
 Each row is a run that decided something. Times are in ps at the slow corner with 5% OCV
 and the specification's uncertainty; before the clock tree, clocks are ideal. Area is
@@ -39,3 +39,43 @@ the standard-cell area after the scan swap.
      - not routed
      - 13,373 placed
      - r02_first_placement.rst
+   * - r03
+     - 9124bb9
+     - placement, global-route estimate
+     - -141.9 at global route
+     - not recorded
+     - not recorded
+     - 23,038
+     - not routed
+     - not recorded
+     - r03_fenced_channels.rst
+   * - r04
+     - 2dea6ec
+     - clock trees and repair
+     - +0.2
+     - 0
+     - +12.2 (fast +2.5)
+     - 13,132 (25% reserve)
+     - not routed
+     - not recorded
+     - r04_macro_gaps_clock_tree.rst
+   * - r05
+     - 0bbca96
+     - detailed route, GDS
+     - +15.1
+     - 0
+     - +8.2 (fast +5.1)
+     - 46 at global route, 0 after detailed route
+     - 0 router violations
+     - 13,564
+     - r05_first_route.rst
+   * - r06
+     - 0bbca96
+     - whole sign-off of r05
+     - +25.6
+     - 0
+     - +9.0 (FF +2.2)
+     - n/a
+     - 0
+     - 13,564
+     - r06_first_signoff.rst

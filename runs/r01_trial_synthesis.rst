@@ -1,6 +1,6 @@
-==========================================
+============================================
 r01: trial synthesis and the choice of LANES
-==========================================
+============================================
 
 Run ``make synth`` at commit 8758fb5 (LANES = 16), slow corner, LVT and SLVT libraries,
 registers kept, instantiated clock gates kept. The run repeats exactly: a second run

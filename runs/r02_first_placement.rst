@@ -1,6 +1,6 @@
-=================================
+============================================
 r02: first placement on the plan's floorplan
-=================================
+============================================
 
 Run ``make place checks`` at commit 8758fb5 (the netlist of r01). The floorplan script
 sized the die from the standard-cell area at 53.5%, placed the 32 banks in four

@@ -1,6 +1,6 @@
-============================================
+=============================================
 r03: fenced channels and the leaner read side
-============================================
+=============================================
 
 Placement with the bank channels' cells fenced between their columns during global
 placement (commit 9124bb9), on the netlist of commit 328ef66 (nine shared candidates a

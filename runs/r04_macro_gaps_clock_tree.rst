@@ -1,6 +1,6 @@
-==========================================
+================================================
 r04: macro gaps, two corners and the clock trees
-==========================================
+================================================
 
 Commits 76597f6 (1.5 um between stacked macros, for M2 and M4 tracks across the
 columns) and 2dea6ec (clock trees with an early macro branch, repair at the slow and fast

@@ -1,6 +1,6 @@
-=====================
+========================
 r05: first routed layout
-=====================
+========================
 
 ``make final`` (commits up to 0bbca96, RTL 328ef66), from the floorplan to GDS.
 

@@ -1,6 +1,6 @@
-===============================
+=============================
 r06: first whole sign-off run
-===============================
+=============================
 
 ``signoff run signoff/pzu.toml`` on the routed layout of r05 (RTL 328ef66, flow up to
 0bbca96), both modes (func, shift) at SS, TT and FF. Excerpt of the report:
