@@ -297,8 +297,8 @@ eqcheck-selftest: $(NETLIST) $(VERIFY)/stages/pzu.v
 
 # Continuous integration runs these in order and stops at the first failure. The sign-off judges the bench, its
 # mutants and coverage, and the constraints and taps of the placed design.
-CI_VERIFY_STEPS := eqcheck scan-sim
-CI_STEPS := ci-signoff final check-flow ci-early checks $(CI_VERIFY_STEPS)
+CI_VERIFY_STEPS := eqcheck scan-sim xcheck
+CI_STEPS := ci-signoff final check-flow layout-figures ci-early checks $(CI_VERIFY_STEPS)
 SIGNOFF_OUT := build/signoff
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
