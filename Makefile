@@ -328,7 +328,7 @@ ci-early:
 	$(call signoff_checks,--early $(PLACE)/pzu.def,$(SIGNOFF_OUT)/early)
 
 # Figures of the routed layout that the sign-off does not give: utilization, SLVT share, track use over the macro
-# columns, and the final stage's hold at the macro inputs, clock arrivals and skew at both corners.
+# columns, and the final stage's hold at the macro inputs, clock arrivals and skew at both corners. Then pictures.
 FIGURES := $(BUILD)/figures
 
 .PHONY: layout-figures
@@ -345,6 +345,8 @@ layout-figures: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 	cat $(FIGURES)/timing.txt
 	grep -q "^stage_report: fast, macro input hold worst" $(FIGURES)/timing.txt
 	grep -q "^clock_report: fast, macro branch ahead" $(FIGURES)/timing.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DIR=$(FIGURES) IMAGE_DEF=$(FINAL)/pzu.def QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/final_image.tcl > $(FIGURES)/image.log 2>&1 || (tail -20 $(FIGURES)/image.log; false)
 
 # The whole sign-off from a clean build, then the project's own checks. Every step runs once the layout is built,
 # and the target fails unless each passes and the sign-off's verdict is SIGNOFF PASS.
