@@ -139,7 +139,7 @@ $(ROUTE)/pzu.def: $(CTS)/pzu.def $(STAMPS)/route
 	$(call stage_def,$(ROUTE),$(RESULTS)/5_route.odb)
 
 # Mend hold on the routed database at the fast corner alone, then lay the fill cells again.
-ECO_HOLD_MARGIN := 8
+ECO_HOLD_MARGIN := 3
 
 .PHONY: route-eco
 

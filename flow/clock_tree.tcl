@@ -64,6 +64,10 @@ foreach buffer $::delay_cells {
     set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
 }
 
+# Free the hold buffer cells, which the bar on every *xp* cell also takes out, so that hold is mended with one
+# delay cell where it took several buffers (13,625 hold buffers at the tree in run r09, 9,145 with them).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 # repair at both corners, then legalize
 repair_timing_helper
 detailed_placement
