@@ -15,6 +15,7 @@ foreach vt {LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $::env(ECO_DB)
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # constraints behind the built tree
 set ::clock_tree_built 1
