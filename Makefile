@@ -160,6 +160,7 @@ final: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 $(FINAL)/pzu.gds: $(ROUTE)/pzu.def
 	$(FLOW) clean_finish
 	$(FLOW) $(FLOW_KEEP_SYNTH) finish
+	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.def $(FINAL)/pzu.def
 	cp $(RESULTS)/6_final.gds $(FINAL)/pzu.gds
 
