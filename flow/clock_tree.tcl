@@ -4,6 +4,8 @@ set flow_dir [file dirname [info script]]
 source [file join $flow_dir macro_clock_branch.tcl]
 source [file join $flow_dir clock_arrival.tcl]
 
+source [file join $flow_dir scan_enable_rehang.tcl]
+
 # Time the ports from the mean arrival of the built tree.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)

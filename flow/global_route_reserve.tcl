@@ -6,6 +6,3 @@
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.1
-
-# Free the hold buffer cells for the repair after global routing, as after the clock tree.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
