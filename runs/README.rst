@@ -79,3 +79,33 @@ the standard-cell area after the scan swap.
      - 0
      - 13,564
      - r06_first_signoff.rst
+   * - r07
+     - 9310f25
+     - whole sign-off of the 29b7602 layout
+     - +25.5
+     - 0
+     - +17.3 (FF +4.8)
+     - n/a
+     - 0
+     - 13,462
+     - r07_second_signoff.rst
+   * - r08
+     - 005c560
+     - detailed route, GDS
+     - +14.8
+     - 0
+     - +16.0 (fast -5.9)
+     - 0 after detailed route
+     - 0 router violations
+     - not recorded
+     - r08_dense_grid.rst
+   * - r09
+     - bd8c117
+     - detailed route with the hold ECO, partial sign-off
+     - +6.2 (sign-off +19.4)
+     - 0
+     - +16.0 (fast -0.5, sign-off FF +6.7)
+     - 0 after detailed route
+     - 0 router violations
+     - not recorded
+     - r09_hold_eco.rst
