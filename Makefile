@@ -367,3 +367,20 @@ whole-signoff: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 	{ signoff run signoff/pzu.toml --record --out $(SIGNOFF_OUT)/pzu; echo $$? > $(SIGNOFF_OUT)/pzu.status; } 2>&1 \
 	    | tee $(SIGNOFF_OUT)/pzu.log
 	tail -1 $(SIGNOFF_OUT)/pzu.log | grep -q "^SIGNOFF PASS"
+
+# Hand-off views: GDS, abstract LEF, a timing model and SPEF for each corner, netlist and constraints. Each corner's
+# model is written in a session of its own, from the functional constraints without the input drivers.
+VIEWS := $(BUILD)/views
+
+.PHONY: views
+
+views: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/view_constraints.sdc
+	for corner in slow fast; do PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner \
+	    VIEW_DB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/view_constraints.sdc VIEW_SPEF=$(FINAL)/pzu_$$corner.spef \
+	    $(LAYOUT_SHELL) flow/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	    cp $(FINAL)/pzu_$$corner.spef $(VIEWS)/pzu_$$corner.spef; done
+	cp $(FINAL)/pzu.gds $(FINAL)/pzu.def $(VIEWS)/
+	ls $(VIEWS)
+
