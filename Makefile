@@ -105,7 +105,8 @@ define stage_netlist
 endef
 
 # Stage reports hang on the saved stage and on their own scripts, so that changing a report never reruns the flow.
-$(eval $(call content_stamp,report,flow/stage_report.tcl flow/clock_report.tcl flow/clock_arrival.tcl constraints/func.sdc))
+$(eval $(call content_stamp,report,flow/stage_report.tcl flow/clock_report.tcl flow/clock_arrival.tcl flow/corner_libraries.tcl \
+    constraints/func.sdc))
 
 # clock trees with the early macro branch, then repair at both corners
 cts: $(CTS)/pzu.def $(CTS)/report_fast.log

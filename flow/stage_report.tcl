@@ -5,13 +5,8 @@ set out $::env(REPORT_DIR)
 set corner $::env(TIMING_CORNER)
 
 # libraries of the corner and the saved design
-define_corners $corner
-foreach vt {LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_[dict get {slow SS fast FF} $corner]_nldm_2*.lib*] 0]
-    }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $platform $corner
 read_db $::env(STAGE_DB)
 
 # constraints behind the built tree
