@@ -109,3 +109,23 @@ the standard-cell area after the scan swap.
      - 0 router violations
      - not recorded
      - r09_hold_eco.rst
+   * - r10
+     - 908e5d4
+     - make signoff from a clean clone
+     - +15.1 (flow +2.7)
+     - 0
+     - +7.0 FF (flow fast +4.9)
+     - 0 after detailed route
+     - 0
+     - 13,253
+     - r10_make_signoff.rst
+   * - r11
+     - e579886
+     - detailed route, partial sign-off (electrical, slack)
+     - +21.6 (flow +13.6)
+     - 0
+     - +5.3 FF (flow fast +3.4)
+     - 0 after detailed route
+     - 0 router violations
+     - not recorded
+     - r10_make_signoff.rst
