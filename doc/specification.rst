@@ -579,6 +579,60 @@ only. The static drop is limited to 3% per rail at the slow corner, which is 18.
 0.63 V, with 2.5 mW for each macro (80 mW for the 32). Sign-off feeds each rail at its
 top-layer pins.
 
+With the workload's activity the block draws about 345 mW at the slow corner (run r07),
+which is 11 mW per 1,000 um2 of die on average and about 30 uA/um2 in the bank channels.
+Each strap layer that spreads the current sideways adds a drop of about
+J x R x P^2 / 8, where J is the current density, R the layer's sheet resistance per net
+(the metal's resistance per square times the pitch over the strap width) and P the
+distance between the straps that feed it. With M7 and M8 at a pitch of 21.6 um, M7
+alone came to about 28 mV in the channels, and the sign-off measured 8.5% (run r07).
+The grid is therefore dense above M6, where M8 and M9 carry no signals and M7 gives up
+about 15% of its tracks.
+
+.. list-table:: Supply straps, one VDD and one VSS strap in each pitch
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Estimated drop in the channels
+   * - M1, M2
+     - horizontal, cell rails
+     - 0.018
+     - 0.54
+     - about 1 mV
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4 (1.08 over the macros)
+     - about 2 mV
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - about 1.4 mV
+   * - M7
+     - vertical
+     - 0.544
+     - 7.2
+     - about 0.6 mV
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - about 0.6 mV
+   * - M9
+     - vertical, supply pins
+     - 1.6
+     - 10.8
+     - fed at the pins
+
+The sum, about 6 mV, leaves out the vias and the clock buffers, which draw more than their
+share. On the placement of run r07, with only the grid changed, the sign-off's static
+analysis gave 9.8 mV (1.6%) at the worst macro and 9.5 mV (1.5%) at the worst standard
+cell.
+
 
 Clock tree
 ==========
@@ -696,5 +750,27 @@ pin order and outline.
 RTL freeze
 ==========
 
-The outline is fixed at RTL freeze and never grows after it. The design has not reached
-RTL freeze yet, so the outline above is the planned one.
+The base revision's RTL is frozen at commit 29b7602. The outline is fixed with it and
+never grows. Later RTL changes need a reason from a report, a review or a failing test.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 122.85 um x 245.70 um, 30,184 um2
+   * - Core
+     - 118.53 um x 241.38 um, 28,611 um2
+   * - Macros
+     - 32 x 234.08 um2 = 7,491 um2
+   * - Standard cells after the scan swap, with taps
+     - 11,152 um2 + 168 um2 = 11,320 um2
+   * - Utilization (standard cells and taps over the core less the macros)
+     - 53.6%
+
+The figures come from the synthesized netlist at that commit and its placement (runs r07
+and r08). The floorplan script keeps the die width from then on, whatever the netlist
+holds, and the sign-off holds the die's width and height as goals. The pins are placed by
+script, evenly along their edges of this outline, so they stay where they are while the
+port list is unchanged.
