@@ -648,6 +648,15 @@ read path, the tightest after the macros, that much more time.
 ``axi_clk`` has its own small tree in the north strip, balanced to ``clk`` at the
 registers that cross between the domains.
 
+Hold is repaired after the tree and after routing with both corners loaded, and the
+hold buffer cells (``HB1xp67`` to ``HB4xp67``) are allowed there. Port budgets count from
+the mean clock arrival of the corner being timed. With both corners in one session the
+reference register suits both at once and arrived 16 ps late at the fast corner (run
+r08), so a last hold repair on the routed database runs with the fast corner alone,
+as the sign-off times it. The scan enable tree is built after global placement, and the
+tree builder then moves clock gates to their registers. Each scan enable load that ends
+up more than 20 um from its branch buffer is moved to the nearest one (run r10).
+
 
 Timing budgets
 ==============
