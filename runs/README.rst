@@ -4,7 +4,9 @@ Run records
 
 Each row is a run that decided something. Times are in ps at the slow corner with 5% OCV
 and the specification's uncertainty; before the clock tree, clocks are ideal. Area is
-the standard-cell area after the scan swap.
+the standard-cell area after the scan swap, and after routing the placed standard-cell
+area that the sign-off reports. ``signoff.csv`` holds the figures of the last
+``make signoff``, written by the sign-off command's ``--record`` (run r12).
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +131,13 @@ the standard-cell area after the scan swap.
      - 0 router violations
      - not recorded
      - r10_make_signoff.rst
+   * - r12
+     - cc75e7c
+     - make signoff from a clean clone, SIGNOFF PASS
+     - +21.6 (flow +13.6)
+     - 0
+     - +5.3 FF (flow fast +3.4)
+     - 0 after detailed route
+     - 0
+     - 13,119
+     - r12_signoff_pass.rst

@@ -10,6 +10,11 @@ after global placement and placed the design timing-driven.
 .. image:: images/r02_placed.png
    :width: 200
 
+.. image:: images/r02_congestion.png
+   :width: 200
+
+The second picture is the placer's estimated congestion (RUDY) over the same placement.
+
 Results
 =======
 

@@ -29,6 +29,11 @@ fill.
      - not run
      - +0.2 / +12.2 ps (fast: +165.0 / +2.5 ps)
 
+.. image:: images/r04_congestion.png
+   :width: 200
+
+The picture is the placer's estimated congestion (RUDY) of the r04 placement.
+
 Clock trees
 ===========
 
