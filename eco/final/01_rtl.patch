@@ -90,10 +90,10 @@ index 3ecc415..95d2dbb 100644
  
 diff --git a/rtl/pzu_fxp_lane.sv b/rtl/pzu_fxp_lane.sv
 new file mode 100644
-index 0000000..0f0cc1e
+index 0000000..d7779e5
 --- /dev/null
 +++ b/rtl/pzu_fxp_lane.sv
-@@ -0,0 +1,183 @@
+@@ -0,0 +1,171 @@
 +// Fixed-point narrowing of one lane
 +
 +module pzu_fxp_lane #(
@@ -105,46 +105,48 @@ index 0000000..0f0cc1e
 +  input  logic sel16,
 +  input  logic sel32,
 +  input  logic sel64,
++  input  logic [63:0] fill_mask,
 +  input  logic [63:0] sticky_mask,
-+  input  logic [63:0] guard_mask,
-+  input  logic beyond16,
-+  input  logic beyond32,
++  input  logic round_enable,
 +  input  logic [31:0] element_valid,
 +  output logic [63:0] data,
 +  output logic clamp
 +);
 +
-+  // range flags of one element: {clamp, under, to_max}
-+  // Rounding moves a value by at most one, so the range is tested before rounding and only the bound itself
-+  // can cross. The top of the range rounds past it, and for signed elements the value just below the range
-+  // rounds onto the lower bound without a clamp.
++  // flags of one element: {clamp, under, to_max}
++  // The range is tested on the shifted value before rounding, so only the bound itself can cross by rounding:
++  // the largest value in range rounds past the top, and for signed elements the value just below the range
++  // rounds onto the lower bound, which is in range and not clamped.
 +  function automatic logic [2:0] limit(
 +    input logic sign,
 +    input logic negative,
 +    input logic upper_ones,
 +    input logic upper_zero,
 +    input logic msb,
-+    input logic low_top,
++    input logic low_ones,
++    input logic top_ok,
 +    input logic round_up
 +  );
 +    logic fits;
 +    logic top;
++    logic over;
 +    logic under;
 +    logic to_max;
-+    fits = sign ? ((upper_ones & msb) | (upper_zero & ~msb)) : upper_zero;
-+    top = low_top & (sign ? ~msb : msb);
-+    under = ~fits & negative;
-+    to_max = (~fits & ~negative) | (fits & top & round_up);
-+    return {to_max | (under & ~(upper_ones & top & round_up)), under, to_max};
++    fits = sign ? (negative ? (upper_ones & msb) : (upper_zero & ~msb)) : (upper_zero & top_ok);
++    top = low_ones & (sign ? ~msb : msb);
++    over = ~fits & ~negative;
++    under = ~fits & negative & ~(upper_ones & ~msb & low_ones & round_up);
++    to_max = over | (fits & top & round_up);
++    return {to_max | under, under, to_max};
 +  endfunction
 +
-+  logic wide;
++  logic [64:0] widened;
++  logic [64:0] shifted;
 +  logic [3:0] fill;
-+  logic [6:0][63:0] level;
 +  logic [63:0] q;
 +  logic [3:0] chunk_sticky;
-+  logic [3:0] chunk_guard;
-+  logic [7:0] low7;
++  logic [7:0] low7_ones;
++  logic [7:0] low7_zero;
 +  logic [7:0] ones;
 +  logic [7:0] zeros;
 +  logic [3:0] round16;
@@ -153,95 +155,82 @@ index 0000000..0f0cc1e
 +  logic [3:0][2:0] flags16;
 +  logic [1:0][2:0] flags32;
 +  logic [2:0] flags64;
-+  logic [3:0] carry_in;
++  logic [6:0] carry_in;
 +  logic [55:0] sum;
 +  logic [6:0] max_byte;
 +  logic [6:0] under_byte;
 +  logic [6:0] msb_byte;
 +
-+  // Extend each element's sign into the shift
-+  assign wide = sel32 | sel64;
++  // Shift the whole lane once, with one guard position below bit 0
++  // q[p] holds source bit p - 1 + shift. Position p = 0 of each element holds the bit below its result, the
++  // guard, and the bit that the shift brings from beyond the element's top is replaced by the element's fill.
++  assign widened = {x, 1'b0};
++  assign shifted = widened >> shift;
 +
 +  for (genvar c = 0; c < 4; c++) begin : g_fill
 +    assign fill[c] = sign & (sel64 ? x[63] : sel32 ? x[32*(c/2) + 31] : x[16*c + 15]);
 +  end
 +
-+  // Shift right by stages, filling at the element's top
-+  assign level[0] = x;
++  for (genvar p = 0; p < 64; p++) begin : g_q
++    assign q[p] = fill_mask[p] ? fill[p/16] : shifted[p];
++  end
 +
-+  for (genvar k = 0; k < 6; k++) begin : g_stage
-+    for (genvar i = 0; i < 64; i++) begin : g_bit
-+      localparam int FROM = i + (1 << k);
++  // Collect the bits below each guard, chunk by chunk
++  for (genvar c = 0; c < 4; c++) begin : g_chunk
++    assign chunk_sticky[c] = |(x[16*c +: 16] & sticky_mask[16*c +: 16]);
++  end
 +
-+      if ((FROM < 64) && ((i % 16) + (1 << k) < 16)) begin : g_any
-+        assign level[k+1][i] = shift[k] ? level[k][FROM] : level[k][i];
-+      end else if ((FROM < 64) && ((i % 32) + (1 << k) < 32)) begin : g_wide
-+        assign level[k+1][i] = !shift[k] ? level[k][i] : wide ? level[k][FROM] : fill[i/16];
-+      end else if (FROM < 64) begin : g_full
-+        assign level[k+1][i] = !shift[k] ? level[k][i] : sel64 ? level[k][FROM] : fill[i/16];
-+      end else begin : g_edge
-+        assign level[k+1][i] = shift[k] ? fill[i/16] : level[k][i];
-+      end
++  // Find all-ones and all-zero bytes of the result positions (q[8b+1] to q[8b+8])
++  for (genvar b = 0; b < 8; b++) begin : g_byte
++    assign low7_ones[b] = &q[8*b + 1 +: 7];
++    assign low7_zero[b] = ~|q[8*b + 1 +: 7];
++    if (b < 7) begin : g_full
++      assign ones[b] = low7_ones[b] & q[8*b + 8];
++      assign zeros[b] = low7_zero[b] & ~q[8*b + 8];
++    end else begin : g_top
++      assign ones[b] = low7_ones[b];
++      assign zeros[b] = low7_zero[b];
 +    end
 +  end
 +
-+  assign q = level[6];
-+
-+  // Collect the bits shifted out, chunk by chunk
-+  for (genvar c = 0; c < 4; c++) begin : g_chunk
-+    assign chunk_sticky[c] = |(x[16*c +: 16] & sticky_mask[16*c +: 16]);
-+    assign chunk_guard[c] = |(x[16*c +: 16] & guard_mask[16*c +: 16]);
-+  end
-+
-+  // Find all-ones and all-zero bytes of the shifted value
-+  for (genvar b = 0; b < 8; b++) begin : g_byte
-+    assign low7[b] = &q[8*b +: 7];
-+    assign ones[b] = low7[b] & q[8*b + 7];
-+    assign zeros[b] = ~|q[8*b +: 8];
-+  end
-+
 +  // Round and limit the 16-bit elements
++  // Result bits q[16e+1] to q[16e+8], upper bits q[16e+9] to q[16e+15]; the element's own top bit is its fill
++  // once shifted, and unshifted it only matters to an unsigned element.
 +  for (genvar e = 0; e < 4; e++) begin : g_element16
-+    logic guard;
-+
-+    // A shift past the element takes its guard from the sign extension.
-+    assign guard = chunk_guard[e] | (beyond16 & fill[e]);
-+    assign round16[e] = guard & (chunk_sticky[e] | q[16*e]);
-+    assign flags16[e] = limit(sign, fill[e], ones[2*e + 1], zeros[2*e + 1], q[16*e + 7], low7[2*e], round16[e]);
++    assign round16[e] = round_enable & q[16*e] & (chunk_sticky[e] | q[16*e + 1]);
++    assign flags16[e] = limit(sign, fill[e], low7_ones[2*e + 1], low7_zero[2*e + 1], q[16*e + 8],
++                              low7_ones[2*e], |shift | ~x[16*e + 15], round16[e]);
 +  end
 +
 +  // Round and limit the 32-bit elements
 +  for (genvar e = 0; e < 2; e++) begin : g_element32
-+    logic guard;
-+    logic sticky;
-+
-+    assign guard = chunk_guard[2*e] | chunk_guard[2*e + 1] | (beyond32 & fill[2*e]);
-+    assign sticky = chunk_sticky[2*e] | chunk_sticky[2*e + 1];
-+    assign round32[e] = guard & (sticky | q[32*e]);
-+    assign flags32[e] = limit(sign, fill[2*e], ones[4*e + 2] & ones[4*e + 3], zeros[4*e + 2] & zeros[4*e + 3],
-+                              q[32*e + 15], ones[4*e] & low7[4*e + 1], round32[e]);
++    assign round32[e] = round_enable & q[32*e] & (chunk_sticky[2*e] | chunk_sticky[2*e + 1] | q[32*e + 1]);
++    assign flags32[e] = limit(sign, fill[2*e], ones[4*e + 2] & low7_ones[4*e + 3],
++                              zeros[4*e + 2] & low7_zero[4*e + 3], q[32*e + 16], ones[4*e] & low7_ones[4*e + 1],
++                              |shift | ~x[32*e + 31], round32[e]);
 +  end
 +
 +  // Round and limit the 64-bit element
-+  assign round64 = (|chunk_guard) & ((|chunk_sticky) | q[0]);
-+  assign flags64 = limit(sign, fill[0], &ones[7:4], &zeros[7:4], q[31], (&ones[2:0]) & low7[3], round64);
++  assign round64 = round_enable & q[0] & ((|chunk_sticky) | q[1]);
++  assign flags64 = limit(sign, fill[0], (&ones[6:4]) & low7_ones[7], (&zeros[6:4]) & low7_zero[7], q[32],
++                         (&ones[2:0]) & low7_ones[3], |shift | ~x[63], round64);
 +
-+  // Increment the low halves, one carry chain per chunk
-+  // Bytes outside the active low halves carry any value, since the width stage drops them.
++  // Increment the results, one carry chain per byte
++  // Bytes outside the active results carry any value, since the width stage drops them; other kinds have no
++  // carry, so their beats pass unchanged.
 +  assign carry_in[0] = (sel16 & round16[0]) | (sel32 & round32[0]) | (sel64 & round64);
-+  assign carry_in[1] = (sel16 & round16[1]) | (sel64 & round64 & ones[0] & ones[1]);
-+  assign carry_in[2] = (sel16 & round16[2]) | (sel32 & round32[1]);
-+  assign carry_in[3] = sel16 & round16[3];
++  assign carry_in[1] = (sel32 & round32[0] & ones[0]) | (sel64 & round64 & ones[0]);
++  assign carry_in[2] = (sel16 & round16[1]) | (sel64 & round64 & ones[0] & ones[1]);
++  assign carry_in[3] = sel64 & round64 & ones[0] & ones[1] & ones[2];
++  assign carry_in[4] = (sel16 & round16[2]) | (sel32 & round32[1]);
++  assign carry_in[5] = sel32 & round32[1] & ones[4];
++  assign carry_in[6] = sel16 & round16[3];
 +
 +  for (genvar i = 0; i < 56; i++) begin : g_sum
-+    if (i % 16 == 0) begin : g_first
-+      assign sum[i] = q[i] ^ carry_in[i/16];
-+    end else if (i % 16 < 8) begin : g_low
-+      assign sum[i] = q[i] ^ (carry_in[i/16] & (&q[i - (i % 16) +: (i % 16)]));
-+    end else if (i % 16 == 8) begin : g_middle
-+      assign sum[i] = q[i] ^ (carry_in[i/16] & ones[i/8 - 1]);
-+    end else begin : g_high
-+      assign sum[i] = q[i] ^ (carry_in[i/16] & ones[i/8 - 1] & (&q[i - (i % 8) +: (i % 8)]));
++    if (i % 8 == 0) begin : g_first
++      assign sum[i] = q[i + 1] ^ carry_in[i/8];
++    end else begin : g_rest
++      assign sum[i] = q[i + 1] ^ (carry_in[i/8] & (&q[i - (i % 8) + 1 +: (i % 8)]));
 +    end
 +  end
 +
@@ -258,11 +247,10 @@ index 0000000..0f0cc1e
 +    assign msb_byte[b] = ((8 * b) % 16 == 0 && sel16) || ((8 * b) % 32 == 8 && sel32) || (b == 3 && sel64);
 +  end
 +
-+  // Saturate into the low half of each element
-+  // Other kinds arrive with a zero shift and no carry, so their beats pass unchanged.
++  // Saturate into the low half of each element; the top byte passes, since no result lies there
 +  for (genvar i = 0; i < 64; i++) begin : g_data
 +    if (i >= 56) begin : g_pass
-+      assign data[i] = q[i];
++      assign data[i] = x[i];
 +    end else if (i % 8 == 7) begin : g_top
 +      assign data[i] = max_byte[i/8] ? !(sign && msb_byte[i/8]) : under_byte[i/8] ? msb_byte[i/8] : sum[i];
 +    end else begin : g_rest
@@ -279,10 +267,10 @@ index 0000000..0f0cc1e
 +endmodule
 diff --git a/rtl/pzu_fxp_stage.sv b/rtl/pzu_fxp_stage.sv
 new file mode 100644
-index 0000000..a93c1ad
+index 0000000..355ac44
 --- /dev/null
 +++ b/rtl/pzu_fxp_stage.sv
-@@ -0,0 +1,181 @@
+@@ -0,0 +1,176 @@
 +// Ingress fixed-point stage
 +
 +module pzu_fxp_stage
@@ -334,12 +322,8 @@ index 0000000..a93c1ad
 +  logic [LANE_COUNT-1:0] lane_sel32;
 +  logic [LANE_COUNT-1:0] lane_sel64;
 +
-+  logic [63:0] below;
-+  logic [63:0] at;
++  logic [63:0] fill_mask;
 +  logic [63:0] sticky_mask;
-+  logic [63:0] guard_mask;
-+  logic beyond16;
-+  logic beyond32;
 +  logic [31:0] element_valid;
 +  logic [LANE_COUNT-1:0] lane_clamp;
 +
@@ -413,19 +397,19 @@ index 0000000..a93c1ad
 +    end
 +  end
 +
-+  // Mark the guard and sticky positions of an element
-+  for (genvar p = 0; p < 64; p++) begin : g_position
-+    assign below[p] = 7'(p + 1) < {1'b0, shift};
-+    assign at[p] = 7'(p + 1) == {1'b0, shift};
++  // Mark the positions that the shift fills and the bits below each guard, a cycle ahead
++  // Position p of the shifted lane holds source bit p - 1 + shift of its element, so it is filled once that bit
++  // lies beyond the element's top. A source bit below the guard's, shift - 1, counts towards the sticky bit.
++  always_ff @(posedge stage_clock) begin
++    for (int p = 0; p < 64; p++) begin
++      fill_mask[p] <= owner.fxp && (((owner.sew_src == 2'd1) && (7'(p % 16) + 7'(owner.shamt) > 7'd16)) ||
++                                    ((owner.sew_src == 2'd2) && (7'(p % 32) + 7'(owner.shamt) > 7'd32)) ||
++                                    ((owner.sew_src == 2'd3) && (7'(p) + 7'(owner.shamt) > 7'd64)));
++      sticky_mask[p] <= owner.fxp && (((owner.sew_src == 2'd1) && (7'(p % 16) + 7'd2 <= 7'(owner.shamt))) ||
++                                      ((owner.sew_src == 2'd2) && (7'(p % 32) + 7'd2 <= 7'(owner.shamt))) ||
++                                      ((owner.sew_src == 2'd3) && (7'(p) + 7'd2 <= 7'(owner.shamt))));
++    end
 +  end
-+
-+  for (genvar i = 0; i < 64; i++) begin : g_mask
-+    assign sticky_mask[i] = (sel16 & below[i % 16]) | (sel32 & below[i % 32]) | (sel64 & below[i]);
-+    assign guard_mask[i] = (sel16 & at[i % 16]) | (sel32 & at[i % 32]) | (sel64 & at[i]);
-+  end
-+
-+  assign beyond16 = shift > 6'd16;
-+  assign beyond32 = shift > 6'd32;
 +
 +  // Find the elements of the operation in this beat
 +  for (genvar e = 0; e < 32; e++) begin : g_element_valid
@@ -443,10 +427,9 @@ index 0000000..a93c1ad
 +      .sel16(lane_sel16[lane]),
 +      .sel32(lane_sel32[lane]),
 +      .sel64(lane_sel64[lane]),
++      .fill_mask(fill_mask),
 +      .sticky_mask(sticky_mask),
-+      .guard_mask(guard_mask),
-+      .beyond16(beyond16),
-+      .beyond32(beyond32),
++      .round_enable(|lane_shift[lane]),
 +      .element_valid(element_valid),
 +      .data(stage_data[lane*64 +: 64]),
 +      .clamp(lane_clamp[lane])
