@@ -16,8 +16,9 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
-# Bar flops without a scan twin, so that every register can take SDFH or SDFL after the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+# Bar the revision's unused cells, flops without a scan twin among them, so that every register can take SDFH or
+# SDFL after the floorplan.
+set_dont_use $::env(SYNTH_DONT_USE)
 
 # register handling
 set_register_policy keep
