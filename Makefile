@@ -27,6 +27,11 @@ endif
 RTL_DIR := $(SOURCE)/rtl
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
+# Cells that synthesis leaves out. The final revision also takes the small *xp* cells, which the base revision
+# bars as the platform does, so that its added stage fits the frozen outline.
+DONT_USE_LIST := flow/dont_use_$(REVISION).txt
+SYNTH_DONT_USE := $(strip $(file <$(DONT_USE_LIST)))
+
 include tools/tools.mk
 
 NETLIST := $(BUILD)/synth/pzu.v
@@ -45,7 +50,8 @@ UTILIZATION_CHECK := python3 scripts/check_utilization.py --lef $(LEFS) --netlis
 SPARES_CHECK := python3 scripts/check_spares.py --lef $(LEFS)
 COLUMN_USAGE := python3 scripts/column_usage.py --lef $(LEFS) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# Flops without a scan twin stay barred after synthesis too.
+# Flops without a scan twin stay barred after synthesis too. The flow bars the small *xp* cells in both revisions,
+# so that clock, port and repair buffers are the same kinds as in the base revision.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 # The flow's own steps run one at a time, since some of their outputs are side effects that make cannot order,
 # also when both revisions are built side by side.
@@ -97,12 +103,12 @@ source: $(RTL_FILES)
 # synthesis
 synth: $(NETLIST)
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl))
+$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl $(DONT_USE_LIST)))
 
 $(NETLIST): $(STAMPS)/synth
 	mkdir -p $(BUILD)/synth
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/synth NUM_CORES=$(NUM_CORES) SDC_FILE=constraints/func.sdc \
-	    RTL_FILES="$(RTL_FILES)" $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" RTL_FILES="$(RTL_FILES)" $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
 	grep -E "^(cells|registers|area|worst slack)" $(BUILD)/synth/synth.log
 
 # floorplan, macros, pins, scan swap, taps and grid
@@ -136,7 +142,7 @@ else
 FLOORPLAN_SCRIPTS := flow/die_size.tcl flow/floorplan.tcl flow/pdn.tcl
 endif
 
-$(eval $(call content_stamp,floorplan,$(NETLIST) constraints/func.sdc flow/config.mk flow/floorplan_fences.tcl \
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(DONT_USE_LIST) constraints/func.sdc flow/config.mk flow/floorplan_fences.tcl \
     flow/scan_twin.tcl flow/scan_swap.tcl $(FLOORPLAN_SCRIPTS)))
 $(STAMPS)/floorplan: $(NETLIST)
 
@@ -211,7 +217,7 @@ ROUTE_SLACK_FLOOR := -37
 
 route: $(ROUTE)/pzu.def $(ROUTE)/report_fast.log
 
-$(eval $(call content_stamp,route,flow/global_route_reserve.tcl flow/global_route_reserve_final.tcl \
+$(eval $(call content_stamp,route,flow/global_route_reserve.tcl \
     flow/config_final.mk tools/routed_repair.tcl tools/eco_hold.tcl))
 
 $(ROUTE)/pzu.def: $(CTS)/pzu.def $(STAMPS)/route

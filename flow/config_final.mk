@@ -10,6 +10,6 @@ export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))floorplan_from_base.tcl
 export PDN_TCL = $(dir $(DESIGN_CONFIG))grid_from_base.tcl
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_route_reserve_final.tcl
-# Let detailed routing take the last few hundred tracks of global overflow in the west region (run r16).
+# The base revision's reserves. Global routing may end with a few dozen tracks over in the west region, which
+# detailed routing takes (run r17).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
