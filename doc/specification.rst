@@ -861,26 +861,40 @@ Stage timing
 ------------
 
 The stage has the whole 741 ps cycle after the port register's clock-to-output, about
-585 ps of logic. Rounding and saturation are not chained. The saturation test reads the
-shifted value before rounding (all bits above D - 1 equal to the sign, or all zero when
-unsigned), and a second term catches the one value that reaches the upper bound only
-by rounding up. A signed value just below the range that rounds up onto the lower bound
-is in range and is not clamped. It works in parallel with the increment of the low D + 1 bits. The shift
-amount is decoded into mux selects for each 64-bit lane from the operation registers,
-which settle a cycle ahead of the beat. That path is about 18 gate levels, 360 to 450 ps
-at the slow corner, against 26 levels (640 to 790 ps) for rounding followed by
-saturation. The added stage's worst path and its level count are read at the final
-revision's first placement.
+585 ps of logic. Each 64-bit lane is shifted once, whatever the element width, by one
+barrel shifter with an extra position below bit 0. After the shift, the position just
+below each element's result holds its guard bit, and a position whose source bit lies
+beyond the element's top takes the element's fill (its sign bit when signed, else zero).
+The sticky bit of an element is the OR of its source bits below the guard. The fill and
+sticky masks depend only on the shift amount and the widths, so they are registered for
+each source from the next beat's operation, a cycle ahead, with each lane's copy of the
+shift amount.
+Each lane's beat and shift registers hang on a clock gate of their own. With one gate for
+the whole 512-bit beat, the tree below the gate was three levels deep and the stage
+launched about 80 ps after the landing entries that capture its result.
+
+Rounding and saturation are not chained. The saturation test reads the shifted value
+before rounding (all bits above D - 1 equal to the sign, or all zero when unsigned), and
+a second term catches the one value that reaches the upper bound only by rounding up. A
+signed value just below the range that rounds up onto the lower bound is in range and is
+not clamped. The test works in parallel with the increment of the D result bits, which
+carries byte by byte.
 
 Area
 ----
 
-A count of the stage gives 1,180 to 1,610 um2: 1,060 stage flops (386 um2), the shifters
-(370 to 800 um2), guard and sticky bits, the increment, saturation and the select into
-the NARROW path. That is 10 to 14% of the base revision's 11,320 um2, above the 8% that
-the requirements plan, and puts utilization at 59 to 61% of the frozen core's free area
-rather than 58%. The final revision's first placement is judged against this figure
-and against the density of the west region.
+The plan counted 1,180 to 1,610 um2 for the stage: 1,060 stage flops (386 um2), the
+shifters (370 to 800 um2), guard and sticky bits, the increment, saturation and the
+select into the NARROW path. A first RTL with a shifter that filled at every level came to
+2,260 um2 and did not route in the frozen core (runs r15 and r16). The single shift with
+masks brings a source's stage from 1,255 to 972 um2 when synthesized alone.
+
+The final revision's synthesis also takes the small ``xp`` cells, which the base
+revision bars as the platform does. The flow bars them in both revisions, so the clock,
+port and repair buffers are of the same kinds. With both changes the final revision's
+netlist is 18,268 um2 with the macros, against 17,331 um2 for the base revision and
+19,591 um2 for the first RTL. Run r17 gives its utilization and the density of the west
+region.
 
 Delivery
 --------

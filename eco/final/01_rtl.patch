@@ -267,10 +267,10 @@ index 0000000..d7779e5
 +endmodule
 diff --git a/rtl/pzu_fxp_stage.sv b/rtl/pzu_fxp_stage.sv
 new file mode 100644
-index 0000000..355ac44
+index 0000000..b91ca9a
 --- /dev/null
 +++ b/rtl/pzu_fxp_stage.sv
-@@ -0,0 +1,176 @@
+@@ -0,0 +1,187 @@
 +// Ingress fixed-point stage
 +
 +module pzu_fxp_stage
@@ -375,7 +375,6 @@ index 0000000..355ac44
 +  );
 +
 +  always_ff @(posedge stage_clock) begin
-+    source <= in_data;
 +    shift <= owner.shamt;
 +    sel16 <= owner.fxp && (owner.sew_src == 2'd1);
 +    sel32 <= owner.fxp && (owner.sew_src == 2'd2);
@@ -384,11 +383,23 @@ index 0000000..355ac44
 +    tail <= owner_tail;
 +  end
 +
-+  // Copy the shifter selects for each lane
-+  // One register cannot drive the selects of all 512 bits in time, and the lanes lie along the whole west edge.
-+  // Other kinds take a zero shift, which passes their beats.
-+  always_ff @(posedge stage_clock) begin
-+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
++  // Register each lane's beat and shifter selects on a clock gate of its own
++  // One gate for the whole beat left a three-level tree below it, and its registers launched about 80 ps after
++  // the landing entries that capture the converted beat. One register cannot drive the selects of all 512 bits
++  // in time either, since the lanes lie along the whole west edge. Other kinds take a zero shift, which passes
++  // their beats.
++  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane_register
++    logic lane_clock;
++
++    pzu_clock_gate u_gate (
++      .clk(clk),
++      .enable(load | rst),
++      .test_enable(scan_en),
++      .gated_clock(lane_clock)
++    );
++
++    always_ff @(posedge lane_clock) begin
++      source[lane*64 +: 64] <= in_data[lane*64 +: 64];
 +      lane_shift[lane] <= owner.shamt & {6{owner.fxp}};
 +      lane_sign[lane] <= owner.sign;
 +      lane_sel16[lane] <= owner.fxp && (owner.sew_src == 2'd1);
