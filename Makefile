@@ -50,9 +50,9 @@ UTILIZATION_CHECK := python3 scripts/check_utilization.py --lef $(LEFS) --netlis
 SPARES_CHECK := python3 scripts/check_spares.py --lef $(LEFS)
 COLUMN_USAGE := python3 scripts/column_usage.py --lef $(LEFS) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# Flops without a scan twin stay barred after synthesis too. The flow bars the small *xp* cells in both revisions,
-# so that clock, port and repair buffers are the same kinds as in the base revision.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+# Flops without a scan twin stay barred after synthesis too. The final revision's flow takes the *xp* cells as its
+# synthesis does, since with them barred its repairs left 169 tracks of global overflow against 20 (run r17).
+FLOW_DONT_USE := $(filter-out SDF*,$(SYNTH_DONT_USE))
 # The flow's own steps run one at a time, since some of their outputs are side effects that make cannot order,
 # also when both revisions are built side by side.
 FLOW := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \

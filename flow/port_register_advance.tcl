@@ -36,7 +36,11 @@ proc from_input_port {net} {
     return 1
 }
 
-# Hang the gates of port registers one buffer higher.
+# Hang the gates of port registers one buffer higher, or as many as PORT_REGISTER_LEVELS gives.
+set levels 1
+if {[info exists ::env(PORT_REGISTER_LEVELS)]} {
+    set levels $::env(PORT_REGISTER_LEVELS)
+}
 set advanced 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -50,9 +54,13 @@ foreach gate [$block getInsts] {
     }
     if {$port_fed * 2 <= $registers} continue
     set clock [$gate findITerm CLK]
-    set leaf [[$clock getNet] getFirstOutput]
-    if {$leaf eq "NULL" || ![is_repeater [$leaf getInst]]} continue
-    set upper [[[$leaf getInst] findITerm A] getNet]
+    set upper [$clock getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [$upper getFirstOutput]
+        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+        set upper [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$upper eq [$clock getNet]} continue
     $clock disconnect
     $clock connect $upper
     lassign [$clock getAvgXY] ok x y
