@@ -107,6 +107,17 @@ proc walk_leaves {net} {
     }
 }
 
+# Return the count of a net's loads: input pins and output ports.
+proc net_loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Return the distance from where the chain stands to the nearest of some flops.
 proc nearest_distance {flops} {
     lassign $::here here_x here_y
@@ -144,12 +155,19 @@ for {set index 0} {$index < 16} {incr index} {
     }
     lappend heads $head
 
+    # Move the tail's pin back only through repeaters that serve scan_out alone. Repair can buffer a tail flop's
+    # output for its logic and scan_out together, and moving that buffer's input would move the logic too.
     set port [$block findBTerm "scan_out\[$index\]"]
     set reader $port
-    set driver [[$port getNet] getFirstOutput]
-    while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+    set net [$port getNet]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [is_repeater [$driver getInst]] && [net_loads $net] == 1} {
         set reader [[$driver getInst] findITerm A]
-        set driver [[$reader getNet] getFirstOutput]
+        set net [$reader getNet]
+        set driver [$net getFirstOutput]
+    }
+    while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
     if {$driver eq "NULL" || ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
         error "scan_leaf_order: scan_out\[$index\] is not driven by a scan flop"
