@@ -1,15 +1,18 @@
-# Hold ECO at the fast corner
+# Hold ECO at one corner
 
 # With both corners in one session, each port budget counts from one register that suits both corners, which at the
 # fast corner arrives up to 16 ps after the mean and hides hold misses at the input ports. The sign-off times one
-# corner a session, so hold is mended here the same way, on the routed database, before fill.
+# corner a session, so hold is mended here the same way, on the routed database, before fill, one corner a run
+# (ECO_CORNER, fast or slow).
 set platform $::env(PLATFORM_DIR)
+set corner $::env(ECO_CORNER)
+set library_corner [dict get {fast FF slow SS} $corner]
 
-# libraries of the fast corner
-define_corners fast
+# libraries of the corner
+define_corners $corner
 foreach vt {LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*] 0]
+        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_2*.lib*] 0]
     }
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
