@@ -229,17 +229,24 @@ $(ROUTE)/pzu.def: $(CTS)/pzu.def $(STAMPS)/route
 	$(MAKE) --no-print-directory route-eco
 	$(call stage_def,$(ROUTE),$(RESULTS)/5_route.odb)
 
-# Mend hold on the routed database at the fast corner alone, then lay the fill cells again.
+# Mend hold on the routed database, one corner a session, then lay the fill cells again.
 ECO_HOLD_MARGIN := 3
+# The final revision's port registers hang on gates at several depths, and after routing some missed hold at the
+# slow corner by up to 5.4 ps (run r19), so its ECO runs at the slow corner first.
+ifeq ($(REVISION),final)
+ECO_CORNERS := slow fast
+else
+ECO_CORNERS := fast
+endif
 
 .PHONY: route-eco
 
 route-eco:
 	mkdir -p $(ROUTE)
 	cp $(RESULTS)/5_2_route.odb $(ROUTE)/before_eco.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ECO_HOLD) > $(ROUTE)/eco.log 2>&1 || { tail -20 $(ROUTE)/eco.log; exit 1; }
-	grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco.log | tail -3
+	for corner in $(ECO_CORNERS); do PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=$$corner \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ECO_HOLD) > $(ROUTE)/eco_$$corner.log 2>&1 \
+	    || { tail -20 $(ROUTE)/eco_$$corner.log; exit 1; }; grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_$$corner.log | tail -3; done
 	$(FLOW) $(FLOW_KEEP_SYNTH) do-5_3_fillcell do-5_route
 
 $(ROUTE)/report_fast.log: $(ROUTE)/pzu.def $(STAMPS)/report
@@ -450,8 +457,8 @@ CI_STEPS := ci-signoff ci-signoff-final ci-layouts ci-checks
 SIGNOFF_OUT := build/signoff
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_FINAL_SIGNOFF_CHECKS := lock,design,bench
-# The final revision does not route yet, so CI takes its flow through the clock tree and checks that stage. Its
-# tree-stage netlist is proved by make signoff, since the proof can take the checker's whole 600 s.
+# Within CI's half hour the final revision's flow goes through the clock tree, beside the base revision's whole
+# flow, and CI checks that stage. Its routed layout and netlist are judged by make signoff.
 CI_FINAL_STAGE := cts
 CI_FINAL_STEPS := ci-early checks equiv-synth
 

@@ -129,7 +129,7 @@ Scan
 Every flop except the spare flops is on a scan chain. There are 16 chains. Chains 0 to
 14 run on ``clk`` with 1,055 or 1,056 flops each in the base revision, and chain 15 runs on
 ``axi_clk`` with 71 flops. In the final revision the ingress stage's flops lengthen the
-``clk`` chains to 1,148 or 1,149 flops each. ``scan_en`` selects shift for every chain
+``clk`` chains to 1,164 or 1,165 flops each. ``scan_en`` selects shift for every chain
 and every clock gate's test enable.
 The chains are stitched in layout, so their order is in the chain list that the flow
 writes (``build/pzu/cts/scan_chains.txt``). The shift mode is timed at 10 ns (100 MHz)
@@ -179,6 +179,11 @@ and the STATUS.SATURATED bit, and REVISION reads 2. Every latency is one cycle l
 The outline, pins, macro places, power grid, clocks, resets, port budgets and scan
 ports are the same. The final revision's netlist is larger, so its utilization, cell
 count, hold buffers and power differ, and each revision has its own views.
+
+The final revision's synthesis and flow also use the small ``xp`` cells, which the base
+revision bars, and its port buffers and hold repairs are mostly delay cells. Its clock
+tree uses the same buffer kinds as the base revision's, and the stage's clock gates hang
+two buffers higher than the base revision's landing gates (run r17).
 
 
 Estimates and open items

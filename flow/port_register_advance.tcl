@@ -36,10 +36,15 @@ proc from_input_port {net} {
     return 1
 }
 
-# Hang the gates of port registers one buffer higher, or as many as PORT_REGISTER_LEVELS gives.
+# Hang the gates of port registers one buffer higher through one small buffer, or as many levels higher through as
+# many small buffers as PORT_REGISTER_LEVELS and PORT_REGISTER_BUFFERS give.
 set levels 1
 if {[info exists ::env(PORT_REGISTER_LEVELS)]} {
     set levels $::env(PORT_REGISTER_LEVELS)
+}
+set buffers 1
+if {[info exists ::env(PORT_REGISTER_BUFFERS)]} {
+    set buffers $::env(PORT_REGISTER_BUFFERS)
 }
 set advanced 0
 foreach gate [$block getInsts] {
@@ -64,10 +69,12 @@ foreach gate [$block getInsts] {
     $clock disconnect
     $clock connect $upper
     lassign [$clock getAvgXY] ok x y
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta::db_to_sta_pin $clock] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_register_clock \
-        -net_name port_register_clock]
-    set_dont_touch $buffer
+    for {set count 0} {$count < $buffers} {incr count} {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta::db_to_sta_pin $clock] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_register_clock \
+            -net_name port_register_clock]
+        set_dont_touch $buffer
+    }
     incr advanced
     puts "port_register_advance: [$gate getName], $port_fed of $registers registers from ports, on [$upper getName]"
 }

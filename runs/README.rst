@@ -183,3 +183,23 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 42,218 at the eighth pass
      - not recorded
      - r16_final_lower_reserves.rst
+   * - r17
+     - a96d5bf
+     - final: single-shift stage, xp cells, lane gates higher; routed
+     - +1.7 (GR -4.7)
+     - 0
+     - +4.3 at FF (flow)
+     - 44 after repair
+     - 0
+     - 13,745 (sign-off, r18)
+     - r17_final_route.rst
+   * - r18
+     - a96d5bf
+     - final: whole sign-off of r17, failed on a scan restitch fault
+     - +6.3
+     - 0
+     - +1.7 at FF
+     - n/a
+     - 0
+     - 13,745
+     - r18_final_first_signoff.rst
