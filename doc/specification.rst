@@ -468,7 +468,9 @@ Scan and clock gating
 =====================
 
 Every flop is a scan flop. There are 16 chains, 15 on ``clk`` and 1 on ``axi_clk``, of
-at most about 1,100 flops each. They are stitched by location after global placement
+at most about 1,100 flops each in the base revision. The final revision keeps the 16 scan
+ports, so its added stage lengthens each ``clk`` chain to 1,164 or 1,165 flops, and a full
+shift at 100 MHz takes 11.7 us. They are stitched by location after global placement
 and stitched again after the clock tree, clock leaf by clock leaf, so that neighbours in
 a chain share a leaf wherever they can and a shift path seldom crosses between leaves.
 No chain mixes the clocks or ends on the first stage of a synchronizer. In the RTL,
