@@ -196,7 +196,7 @@ results are recorded in runs/.
      - Signed 64 to 32 with op_shamt 1 and x = 2^32 - 1 rounds to 2^31 and saturates by the rounding alone. Rounding then saturation in series is about 26 gate levels, 640 to 790 ps, over the 585 ps that the stage has.
      - medium
      - Saturation is tested on the value before rounding, with one term for a bound reached by rounding, in parallel with the increment, and the fill and sticky masks that the shift amount gives are registered a cycle ahead (specification, section Stage timing).
-     - Placed and routed timing of the final revision at the slow corner, with the stage's worst path in the run record, and final bench run fxp_round (x = 2^(S/2) - 1, op_shamt 1, at every width pair).
+     - Placed and routed timing of the final revision at the slow corner, with the stage's worst path in the run record (runs r17 and r18; sign-off setup +21.6 ps in run r19), and final bench run fxp_round (x = 2^(S/2) - 1, op_shamt 1, at every width pair).
    * - F4
      - An illegal NARROW_FXP (destination overlapping a source) whose first beat arrives one edge after acceptance could set SATURATED before its legality is settled, and an ingress that read CONTROL itself could set both DISABLED and SATURATED.
      - medium
@@ -216,7 +216,7 @@ results are recorded in runs/.
      - The stage as planned counts 1,180 to 1,610 um2, 10 to 14% of the base logic rather than 8%, which gives 59 to 61% utilization in the frozen core.
      - low
      - The specification states the count and the expected utilization, and the first placement is judged against it. The first RTL came to 2,260 um2 and did not route (runs r15 and r16). The stage now shifts each lane once with fill and sticky masks, and the final revision's synthesis takes the small xp cells (specification, section Area).
-     - Utilization of the final revision from the project's own script and the routed layout, in run r17.
+     - Utilization of the final revision from the project's own script and the routed layout, in runs r17 and r19 (58.63%, routed 65.52%).
    * - F8
      - The shift and rounding sentence was not limited to kind 5, so a NARROW with a non-zero op_shamt could be read to round.
      - low

@@ -119,7 +119,8 @@ own static IR drop, fed from its M9 pin shapes with ideal supplies, was 1.55% on
 specification's 3% per rail is the block's, and the tile's grid must keep its own drop
 to the block's pins within the rest. The figure assumes 2.5 mW for each staging macro,
 as the specification states, and the activity of the bench's workload run. The power at
-the slow corner was 344 mW in run r14. Both figures are estimates, since the staging
+the slow corner was 344 mW in run r14. The final revision's drop was 1.55% on VDD and
+1.41% on VSS, at 344 mW (run r19). All these figures are estimates, since the staging
 macro has only a typical-corner model.
 
 
@@ -191,4 +192,9 @@ Estimates and open items
 
 * Every timing, power and IR-drop figure that involves the staging macros rests on the
   macro's typical-only model, derated by 10% in each direction at the other corners.
-* The final revision's layout is not signed off (README, section Closed and open).
+* The final revision's hold at the fast corner has 2.3 ps in hand, and its port
+  registers sit 34.7 ps from the mean clock arrival, against the 37.05 ps that the port
+  budgets allow (run r19). A top that moves the block's clock pins against each other
+  eats into both.
+* The final revision has about 108,000 placed cells, more than the planned 80,000,
+  because its synthesis takes the small ``xp`` cells.

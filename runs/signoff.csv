@@ -17,3 +17,21 @@ pzu,setup_slack_ns,0.017293
 pzu,synth_cells,63557
 pzu,timed_endpoints,74146
 pzu,wire_length_um,1.25603e+06
+pzu_final,bench_first_beat_cycles,11
+pzu_final,bench_lanes,16
+pzu_final,bench_narrow_cycles,64
+pzu_final,cell_area_um2,13743.7
+pzu_final,core_area_um2,28610.8
+pzu_final,die_area_um2,30184.2
+pzu_final,excepted_endpoints,8
+pzu_final,exceptions,6
+pzu_final,hold_slack_ns,0.002291
+pzu_final,max_delays_ns,0.741
+pzu_final,narrow_cycles_at_16_lanes,64
+pzu_final,outline_aspect,2
+pzu_final,period_ns,0.741
+pzu_final,power_mw,343.831
+pzu_final,setup_slack_ns,0.021647
+pzu_final,synth_cells,91047
+pzu_final,timed_endpoints,80678
+pzu_final,wire_length_um,1.36015e+06
