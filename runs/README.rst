@@ -213,3 +213,13 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 0
      - 13,230 base, 13,744 final
      - r19_release.rst
+   * - r20
+     - c2167b6
+     - final: rebuilt from the tree with the scan_out polarity fix; detailed route not converged
+     - GR -40.5
+     - n/a
+     - n/a
+     - 34 after repair
+     - 9 to 250, still routing
+     - not recorded
+     - r20_final_fixed_chains.rst
