@@ -217,11 +217,6 @@ $(CTS)/report_fast.log: $(CTS)/pzu.def $(STAMPS)/report
 # Route globally, and in detail only if the global routes fit and setup misses by less than 5% of the period.
 GRT_METRICS := $(BUILD)/flow/logs/asap7/pzu/base/5_1_grt.json
 ROUTE_SLACK_FLOOR := -37
-# The final revision's stage paths read 20 to 60 ps worse at global route than after routing and its repair (runs
-# r19 and r20), so its detailed routing starts from 6% of the period.
-ifeq ($(REVISION),final)
-ROUTE_SLACK_FLOOR := -45
-endif
 
 route: $(ROUTE)/pzu.def $(ROUTE)/report_fast.log
 

@@ -215,11 +215,11 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - r19_release.rst
    * - r20
      - c2167b6
-     - final: rebuilt from the tree with the scan_out polarity fix; detailed route not converged
-     - GR -40.5
+     - final: rebuilt from the tree with the scan_out polarity fix; routed, setup missed
+     - -50.6 (GR -40.5)
      - n/a
      - n/a
      - 34 after repair
-     - 9 to 250, still routing
+     - 0
      - not recorded
      - r20_final_fixed_chains.rst
