@@ -6,6 +6,7 @@ LAYOUT_SHELL = $(LAYOUT_EXE) -exit -threads $(NUM_CORES)
 FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE) POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair.tcl
 CHECK_SHELL = $(LAYOUT_EXE) -exit -threads 4
 ECO_HOLD = $(LAYOUT_SHELL) tools/eco_hold.tcl
+ECO_SCAN_POLARITY = $(LAYOUT_SHELL) tools/eco_scan_polarity.tcl
 
 # Stop early where a machine tool is absent, since none of them comes from a registry.
 MACHINE_TOOLS = signoff gatesyn laypnr poppy eqcheck openroad verilator
