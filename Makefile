@@ -221,7 +221,7 @@ ROUTE_SLACK_FLOOR := -37
 route: $(ROUTE)/pzu.def $(ROUTE)/report_fast.log
 
 $(eval $(call content_stamp,route,flow/global_route_reserve.tcl \
-    flow/config_final.mk tools/routed_repair.tcl tools/eco_hold.tcl))
+    flow/config_final.mk tools/routed_repair.tcl tools/eco_hold.tcl tools/eco_scan_polarity.tcl))
 
 $(ROUTE)/pzu.def: $(CTS)/pzu.def $(STAMPS)/route
 	$(FLOW) clean_route
@@ -232,7 +232,8 @@ $(ROUTE)/pzu.def: $(CTS)/pzu.def $(STAMPS)/route
 	$(MAKE) --no-print-directory route-eco
 	$(call stage_def,$(ROUTE),$(RESULTS)/5_route.odb)
 
-# Mend hold on the routed database, one corner a session, then lay the fill cells again.
+# Restore the polarity of any scan_out that the tree stage's restitch inverted, mend hold on the routed database,
+# one corner a session, then lay the fill cells again.
 ECO_HOLD_MARGIN := 3
 # The final revision's port registers hang on gates at several depths, and after routing some missed hold at the
 # slow corner by up to 5.4 ps (run r19), so its ECO runs at the slow corner first.
@@ -247,6 +248,8 @@ endif
 route-eco:
 	mkdir -p $(ROUTE)
 	cp $(RESULTS)/5_2_route.odb $(ROUTE)/before_eco.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb $(ECO_SCAN_POLARITY) > $(ROUTE)/eco_scan_polarity.log 2>&1 \
+	    || { tail -20 $(ROUTE)/eco_scan_polarity.log; exit 1; }; grep "^eco_scan_polarity" $(ROUTE)/eco_scan_polarity.log
 	for corner in $(ECO_CORNERS); do PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=$$corner \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ECO_HOLD) > $(ROUTE)/eco_$$corner.log 2>&1 \
 	    || { tail -20 $(ROUTE)/eco_$$corner.log; exit 1; }; grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_$$corner.log | tail -3; done

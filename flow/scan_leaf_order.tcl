@@ -166,17 +166,13 @@ for {set index 0} {$index < 16} {incr index} {
         set net [$reader getNet]
         set driver [$net getFirstOutput]
     }
-    # Count the inverters between the old tail flop and that pin, which the new tail no longer passes.
-    set inverted 0
     while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
-        set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
-        set inverted [expr {$inverted ^ [get_property $cell is_inverter]}]
         set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
     if {$driver eq "NULL" || ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
         error "scan_leaf_order: scan_out\[$index\] is not driven by a scan flop"
     }
-    lappend tails [list $reader $inverted]
+    lappend tails $reader
 }
 
 # Order each clock's flops leaf by leaf, from the clock pin.
@@ -255,16 +251,7 @@ foreach chain $chains {
         set net [[$flop findITerm QN] getNet]
         puts $list_file [$flop getName]
     }
-    # Keep scan_out's polarity to the tail flop with an inverter where the skipped repeaters inverted.
-    lassign [lindex $tails $index] reader inverted
-    if {$inverted} {
-        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] "scan_out_polarity_$index"]
-        [$inverter findITerm A] connect $net
-        set net [odb::dbNet_create $block "scan_out_polarity_net_$index"]
-        [$inverter findITerm Y] connect $net
-        $inverter setLocation {*}[[lindex $chain end] getLocation]
-        $inverter setPlacementStatus PLACED
-    }
+    set reader [lindex $tails $index]
     $reader disconnect
     $reader connect $net
     puts "scan_leaf_order: chain $index on $clock, [llength $chain] flops, $crossings leaf crossings"
