@@ -133,8 +133,13 @@ Every flop except the spare flops is on a scan chain. There are 16 chains. Chain
 ``clk`` chains to 1,164 or 1,165 flops each. ``scan_en`` selects shift for every chain
 and every clock gate's test enable.
 The chains are stitched in layout, so their order is in the chain list that the flow
-writes (``build/pzu/cts/scan_chains.txt``). The shift mode is timed at 10 ns (100 MHz)
-on both clocks. Each chain shifts from ``scan_in[i]`` to ``scan_out[i]``.
+writes (``build/pzu/cts/scan_chains.txt``, and ``build/pzu_final/cts/scan_chains.txt``
+for the final revision). The shift mode is timed at 10 ns (100 MHz) on both clocks. Each
+chain shifts from ``scan_in[i]`` to ``scan_out[i]``. The scan flop has only an inverting
+output, so a bit is inverted at each flop that it passes, and ``scan_out[i]`` carries the
+last flop's output with no further inversion. In the final revision, chain 9's restitched
+tail would have inverted ``scan_out[9]``; an inverter added on the routed database ahead
+of its port buffer keeps the rule (run r22).
 
 
 Views and how to rebuild them

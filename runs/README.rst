@@ -223,3 +223,23 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 0
      - not recorded
      - r20_final_fixed_chains.rst
+   * - r21
+     - 24a8549 with a trial hook
+     - final: setup repair after the last global reroute (withdrawn)
+     - GR -67.2
+     - n/a
+     - n/a
+     - 11,274 rerouted
+     - not routed
+     - not recorded
+     - r21_final_grt_setup_repair.rst
+   * - r22
+     - 97f19ad
+     - final: r19's layout, scan_out polarity restored by an ECO after routing
+     - +9.0 (GR -20.4)
+     - 0
+     - +3.7 (fast +5.2)
+     - n/a
+     - 0 router violations
+     - not recorded
+     - r22_final_polarity_eco.rst
