@@ -58,35 +58,34 @@ for {set index 0} {$index < 16} {incr index} {
     }
 }
 puts "eco_scan_polarity: [llength $inverted_ports] of 16 scan_out ports inverted"
-if {![llength $inverted_ports]} {
-    return
-}
-
-follow_edits
-foreach index $inverted_ports {
-    set pin [lindex [scan_out_inverted [$block findBTerm "scan_out\[$index\]"]] 1]
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] "scan_out_polarity_$index"]
-    set upstream [$pin getNet]
-    $pin disconnect
-    [$inverter findITerm A] connect $upstream
-    set net [odb::dbNet_create $block "scan_out_polarity_net_$index"]
-    [$inverter findITerm Y] connect $net
-    $pin connect $net
-    $inverter setLocation {*}[[$pin getInst] getLocation]
-    $inverter setPlacementStatus PLACED
-    puts "eco_scan_polarity: inverter ahead of [[$pin getInst] getName] on scan_out\[$index\]"
-}
-set result [follow_edits -detailed -route_args [list -bottom_routing_layer M2 -top_routing_layer M7] \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]]
-puts "eco_scan_polarity: routed, $result"
-if {[dict get $result violations] != 0} {
-    error "eco_scan_polarity: [dict get $result violations] routing violations after the ECO"
-}
-
-# Every scan_out now carries its tail flop's QN.
-for {set index 0} {$index < 16} {incr index} {
-    if {[lindex [scan_out_inverted [$block findBTerm "scan_out\[$index\]"]] 0]} {
-        error "eco_scan_polarity: scan_out\[$index\] still inverted"
+# Edit, route and check only where a chain is inverted; the database is left unwritten otherwise.
+if {[llength $inverted_ports]} {
+    follow_edits
+    foreach index $inverted_ports {
+        set pin [lindex [scan_out_inverted [$block findBTerm "scan_out\[$index\]"]] 1]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] "scan_out_polarity_$index"]
+        set upstream [$pin getNet]
+        $pin disconnect
+        [$inverter findITerm A] connect $upstream
+        set net [odb::dbNet_create $block "scan_out_polarity_net_$index"]
+        [$inverter findITerm Y] connect $net
+        $pin connect $net
+        $inverter setLocation {*}[[$pin getInst] getLocation]
+        $inverter setPlacementStatus PLACED
+        puts "eco_scan_polarity: inverter ahead of [[$pin getInst] getName] on scan_out\[$index\]"
     }
+    set result [follow_edits -detailed -route_args [list -bottom_routing_layer M2 -top_routing_layer M7] \
+        -extract_args [list -ext_model_file $platform/rcx_patterns.rules]]
+    puts "eco_scan_polarity: routed, $result"
+    if {[dict get $result violations] != 0} {
+        error "eco_scan_polarity: [dict get $result violations] routing violations after the ECO"
+    }
+
+    # Every scan_out now carries its tail flop's QN.
+    for {set index 0} {$index < 16} {incr index} {
+        if {[lindex [scan_out_inverted [$block findBTerm "scan_out\[$index\]"]] 0]} {
+            error "eco_scan_polarity: scan_out\[$index\] still inverted"
+        }
+    }
+    write_db $::env(ECO_DB)
 }
-write_db $::env(ECO_DB)
