@@ -243,6 +243,12 @@ ready only for a beat that an accepted operation still owes and when its two-ent
 landing FIFO has room. The first beat of an operation is therefore transferred no
 earlier than the edge after the one at which the operation is accepted.
 
+An operation that owes no source beats (na = nb = 0, a count fault) leaves the queue at
+the sixth edge after the one at which it is accepted, when every earlier operation has
+already left. Such operations presented back to back from idle are accepted at four
+consecutive edges. ``op_ready`` is then low for three cycles, and the fifth and sixth are
+accepted at the seventh and eighth edges after the first.
+
 
 Operations
 ==========
