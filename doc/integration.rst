@@ -120,7 +120,7 @@ specification's 3% per rail is the block's, and the tile's grid must keep its ow
 to the block's pins within the rest. The figure assumes 2.5 mW for each staging macro,
 as the specification states, and the activity of the bench's workload run. The power at
 the slow corner was 344 mW in run r14. The final revision's drop was 1.55% on VDD and
-1.41% on VSS, at 344 mW (run r19). All these figures are estimates, since the staging
+1.41% on VSS, at 344 mW (runs r19 and r23). All these figures are estimates, since the staging
 macro has only a typical-corner model.
 
 
@@ -174,7 +174,9 @@ revision.
 
 Every view rests on the staging macro's typical-only model, so its timing and power
 figures are estimates. The views are rebuilt from a clean checkout with ``make views``,
-which runs the flow of each revision first if needed.
+which runs the flow of each revision first if needed. The views of release 1.0 were
+built from the layouts of run r23 (commit 728220f), after both revisions passed the
+sign-off.
 
 
 What differs between the revisions
@@ -199,7 +201,7 @@ Estimates and open items
   macro's typical-only model, derated by 10% in each direction at the other corners.
 * The final revision's hold at the fast corner has 2.3 ps in hand, and its port
   registers sit 34.7 ps from the mean clock arrival, against the 37.05 ps that the port
-  budgets allow (run r19). A top that moves the block's clock pins against each other
+  budgets allow (run r23, release 1.0). A top that moves the block's clock pins against each other
   eats into both.
 * The final revision has about 108,000 placed cells, more than the planned 80,000,
   because its synthesis takes the small ``xp`` cells.

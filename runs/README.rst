@@ -6,7 +6,7 @@ Each row is a run that decided something. Times are in ps at the slow corner wit
 and the specification's uncertainty; before the clock tree, clocks are ideal. Area is
 the standard-cell area after the scan swap, and after routing the placed standard-cell
 area that the sign-off reports. ``signoff.csv`` holds the figures of the last
-``make signoff``, written by the sign-off command's ``--record`` (run r19, both revisions). In the records'
+``make signoff``, written by the sign-off command's ``--record`` (run r23, both revisions; the same figures as run r19). In the records'
 excerpts, make's step lines use the present target names (the equivalence step is
 ``equiv``).
 
@@ -243,3 +243,13 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 0 router violations
      - not recorded
      - r22_final_polarity_eco.rst
+   * - r23
+     - 728220f
+     - make signoff: both revisions SIGNOFF PASS, every own check passed; release 1.0
+     - +17.3 base, +21.6 final
+     - 0
+     - +9.2 base, +2.3 final, at FF
+     - n/a
+     - 0
+     - 13,230 base, 13,744 final
+     - r23_release.rst
