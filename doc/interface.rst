@@ -452,8 +452,9 @@ so 0x001 reaches REVISION. Fields not listed read 0.
      - REVISION
      - AXI
      - RO
-     - 1
-     - [31:0] revision, 1 in the base revision and 2 in the final revision
+     - 0x101 or 0x102
+     - [7:0] revision, 1 in the base revision and 2 in the final revision;
+       [15:8] metal level, 1 from metal-only change 1 (0 in release 1.0)
    * - 0x004
      - CONTROL
      - AXI
@@ -499,10 +500,20 @@ so 0x001 reaches REVISION. Fields not listed read 0.
      - [31:0] cycles in which a legal operation has a source beat at the head of a
        landing FIFO and cannot write it because its buffer half is still draining
 
-STATUS bits are sticky. Writing 1 to a bit clears it, and writing 0 leaves it. FAULT is
-loaded by every illegal operation with its kind, VD and reason bits, and VALID is set.
-It keeps the last illegal operation until a core reset. The counters count core cycles,
-wrap modulo 2^32 and do not count while the core is in reset.
+STATUS bits are sticky. Writing 1 to a bit clears it, and writing 0 leaves it. FAULT
+holds the first illegal operation after a core reset or after the last clear of
+FAULT.VALID: an illegal operation (any reason bit set, bit 8 included) loads its kind,
+VD and reason bits and sets VALID only if VALID is 0 before its event edge. A later
+illegal operation still sets STATUS.ILLEGAL or STATUS.DISABLED and leaves FAULT as it
+stands. A write of 1 to STATUS.ILLEGAL (bit 0, with ``axi_wstrb[0]`` 1) also clears
+FAULT.VALID at the core edge at which the write acts, so that the next illegal operation
+loads FAULT again; the other FAULT fields keep their value until then. Writing 1 to
+STATUS.DISABLED or STATUS.SATURATED alone leaves FAULT as it stands, so after a disabled
+operation software writes 1 to bit 0 to let FAULT load again. A core reset clears FAULT,
+VALID and every field. In release 1.0 (REVISION bits 15:8 read 0), FAULT kept the last
+illegal operation and no write cleared it (section Metal-only change 1 of the Hornet-PZU
+specification). The counters count core cycles, wrap modulo 2^32 and do not count while
+the core is in reset.
 
 Writes to CONTROL and STATUS take effect only when ``axi_wstrb[0]`` is 1, and then use
 ``axi_wdata[7:0]``. A write to a counter clears it whatever the strobes and data hold.
@@ -591,7 +602,21 @@ Meeting requests
        cycles of that edge the order is free. The same holds around the edge at which an
        AXI reset clears CONTROL.
    * - Two illegal operations
-     - FAULT holds the later one.
+     - FAULT holds the earlier one, and each sets its STATUS bit. (FAULT held the later
+       one in release 1.0.)
+   * - STATUS write of 1 to ILLEGAL and an illegal operation
+     - If the operation's event edge is the core edge at which the write acts, FAULT
+       loads that operation and VALID is 1 after the edge, whatever VALID was before;
+       STATUS.ILLEGAL stays set if the operation sets it. An operation whose event edge
+       is earlier is treated by the FAULT rule as it stands then, and the write then
+       clears VALID (its fields stay). An operation whose event edge is later loads
+       FAULT, since VALID is 0 by then.
+   * - STATUS write of 1 to ILLEGAL and a core reset
+     - In a core cycle in which the core domain is in reset, the write answers SLVERR and
+       has no effect (section AXI4-Lite behaviour), and the reset clears FAULT. A reset
+       that begins at edge A of the write, or one core cycle later, lets the write answer
+       OKAY, and the reset clears FAULT at the edge at which the write acts. After the
+       reset the first illegal operation loads FAULT.
    * - Access to a core-domain register during a core reset
      - SLVERR, read data 0, no effect (section AXI4-Lite behaviour).
    * - Core reset that begins at edge A of a core-domain write, or one core cycle later
@@ -663,7 +688,7 @@ never set it, and an illegal or disabled operation never sets it. The event edge
 saturation is the second core edge after the edge at which the source beat that holds
 the element is transferred. A STATUS write that acts at that edge leaves SATURATED set,
 as for the other status events. A core reset clears SATURATED, and an AXI reset keeps it.
-REVISION reads 2.
+REVISION reads 2 in bits 7:0, so 0x102 from metal-only change 1 (0x002 in release 1.0).
 
 Every source beat passes one more register stage in the final revision, whatever the
 kind, so every latency figure of section Latency is one cycle longer. The first

@@ -412,7 +412,8 @@ SATURATED bits, cleared by writing 1), FAULT and four 32-bit stall counters are 
 the core domain and read over the synchronous 2:1 paths. An AXI write to a core-domain
 register acts on exactly one core edge, and a status event at that edge stays set. The
 register map, the access rules and the exact edges are given in the Hornet-PZU
-interface, sections Registers and AXI4-Lite behaviour.
+interface, sections Registers and AXI4-Lite behaviour. Metal-only change 1 (section
+Metal-only change 1) changes FAULT and REVISION.
 
 
 Clocks
@@ -816,7 +817,7 @@ The final revision adds NARROW_FXP (kind 5). Each source element, signed or unsi
 ``op_signed`` says, is divided by 2 to the power ``op_shamt`` and rounded to the nearest
 integer, with ties to even. The result is then saturated to the D-bit range, signed or
 unsigned. D must be S/2. STATUS.SATURATED is set, and stays set, when any element of a
-legal NARROW_FXP operation is clamped. REVISION reads 2. The exact rules are in the
+legal NARROW_FXP operation is clamped. REVISION reads 2 in its revision field. The exact rules are in the
 Hornet-PZU interface, section Final revision.
 
 Ingress stage
@@ -934,3 +935,80 @@ and r08). The floorplan script keeps the die width from then on, whatever the ne
 holds, and the sign-off holds the die's width and height as goals. The pins are placed by
 script, evenly along their edges of this outline, so they stay where they are while the
 port list is unchanged.
+
+
+Metal-only change 1
+===================
+
+Release 1.0 holds both revisions routed and signed off (commit 728220f, run r23). From
+then on the base layers of both are frozen: a change to either is made in the metal
+layers alone, with the spare cells that the layout carries (section Spare cells). This is
+the first such change. It touches the register block, which both revisions share, so it
+is made to both, and each release 1.0 revision stays buildable as it was released.
+
+What changes
+------------
+
+* FAULT keeps the first illegal operation after a core reset instead of the last. An
+  illegal operation loads FAULT only while FAULT.VALID is 0. Later illegal operations
+  still set STATUS.ILLEGAL or STATUS.DISABLED and leave FAULT as it stands.
+* A write of 1 to STATUS.ILLEGAL also clears FAULT.VALID, at the core edge at which the
+  write acts, so that the next illegal operation loads FAULT again. The other FAULT
+  fields keep their value until then.
+* Where that clear and an illegal operation's event edge meet, FAULT loads the
+  operation and VALID stays 1, as a status event at the edge of a STATUS write stays
+  set. A write that meets a core reset answers SLVERR and has no effect, and the reset
+  clears FAULT, as before.
+* REVISION gives the metal level in bits 15:8, which read 1 after this change:
+  0x0000_0101 in the base revision and 0x0000_0102 in the final revision. Bits 7:0 keep
+  the revision.
+
+Nothing else changes: ports, pins, timing budgets and every other register. The exact
+rules and the cases where requests meet are in the Hornet-PZU interface, sections
+Registers and Meeting requests.
+
+Software that reads FAULT takes its meaning from REVISION bits 15:8: 0 means the last
+illegal operation since reset (release 1.0), 1 the first since reset or since the last
+clear. An illegal operation whose event edge falls between a FAULT read and the clear
+that follows it is lost from FAULT and from STATUS.ILLEGAL, as a STATUS event before a
+clear already was in release 1.0.
+
+Why in metal
+------------
+
+Both revisions are routed and signed off, and their base layers are frozen. The change
+is a few gates in the register block, which the spare cells can make: a new layout
+would reopen placement, the clock tree and the final revision's thin hold margin, which
+the change does not need.
+
+Logic of the change
+-------------------
+
+FAULT.VALID moves from the gated clock of the FAULT record to the free core clock at its
+gate's input, since it must now also clear without an illegal operation, while the
+record's fields may load only with one. With ``ev`` the OR of the decoder's illegal and
+disabled events, ``clr`` the write of 1 to STATUS.ILLEGAL at this edge, and ``rst`` the
+core domain's reset:
+
+* load = ev and (not VALID or clr); the record's clock gate is enabled by load or rst.
+* next VALID = not rst and (load or (VALID and not clr)), which equals
+  not rst and (ev or (VALID and not clr)).
+* REVISION bit 8 of the read data is 1 where the read is mapped, not in reset, and reads
+  index 0. The register holding ``axi_rdata[8]`` takes the OR of its old input and that
+  term.
+
+The record's fields, the STATUS bits and the read path stay as they were. No state is
+added, so no spare flop is used, and the scan chains keep their order: FAULT.VALID
+stays in its chain.
+
+Implementation and spares
+-------------------------
+
+The change is made on each revision's routed release 1.0 database (for the final
+revision, after its scan_out polarity ECO) by one scripted stage. It finds the registers
+and nets by name and by function, takes spare gates from the nearest clusters, cuts
+their inputs from the cluster's tie net, connects the logic above and routes only the
+nets whose pins changed. No cell is added, removed, moved or resized, and fill stays as
+it was. The spares used, the routed nets and the spares left are recorded in the run
+record of the change.
+
