@@ -5,34 +5,39 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # The base revision builds from the checkout. The final revision builds from a copy of the RTL, model and bench
 # with the patches of eco/final applied, in the outline, pins, macros and grid of the base revision's floorplan.
+# Each metal-only change level (eco1 on the base revision, final_eco1 on the final one) patches its parent's sources
+# again and is laid out by a metal-only change to its parent's routed database.
 REVISION ?= base
-ifeq ($(REVISION),final)
-BUILD := build/pzu_final
+ECO_LEVELS := eco1 final_eco1
+PARENT := $(patsubst %_eco1,%,$(patsubst eco1,base_eco1,$(REVISION)))
+ifeq ($(PARENT),final)
+BUILD := build/pzu_$(REVISION)
 SOURCE := $(BUILD)/src
 FLOW_CONFIG := flow/config_final.mk
-SIGNOFF_NAME := pzu_final
+SIGNOFF_NAME := pzu_$(REVISION)
 UTILIZATION_TARGET := --target 58.0 --tolerance 3.0 --placed-max 63.0
 # The floorplan check leaves the final revision's placed utilization to the utilization check and its own target.
 PLACED_RANGE := --placed-range 0 100
 # The scan ports are frozen at 16 chains, so the final revision's added stage lengthens each clk chain to 1,165 flops.
 CHAIN_LIMIT := --chain-max 1170
-else ifeq ($(REVISION),base)
-BUILD := build/pzu
-SOURCE := .
+else ifeq ($(PARENT),base)
+BUILD := build/$(if $(filter eco1,$(REVISION)),pzu_eco1,pzu)
+SOURCE := $(if $(filter eco1,$(REVISION)),$(BUILD)/src,.)
 FLOW_CONFIG := flow/config.mk
-SIGNOFF_NAME := pzu
+SIGNOFF_NAME := $(notdir $(BUILD))
 UTILIZATION_TARGET :=
 PLACED_RANGE :=
 CHAIN_LIMIT :=
 else
-$(error REVISION is base or final, not $(REVISION))
+$(error REVISION is base, final, eco1 or final_eco1, not $(REVISION))
 endif
+ECO_LEVEL := $(filter $(ECO_LEVELS),$(REVISION))
 RTL_DIR := $(SOURCE)/rtl
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 # Cells that synthesis leaves out. The final revision also takes the small *xp* cells, which the base revision
 # bars as the platform does, so that its added stage fits the frozen outline.
-DONT_USE_LIST := flow/dont_use_$(REVISION).txt
+DONT_USE_LIST := flow/dont_use_$(PARENT).txt
 SYNTH_DONT_USE := $(strip $(file <$(DONT_USE_LIST)))
 
 include tools/tools.mk
@@ -43,6 +48,13 @@ RESULTS := $(BUILD)/flow/results/asap7/pzu/base
 PLACE := $(BUILD)/place
 CTS := $(BUILD)/cts
 ROUTE := $(BUILD)/route
+# A change level keeps its parent's placement, tree and scan chains, which the change leaves as they are.
+ifneq ($(ECO_LEVEL),)
+PARENT_BUILD := build/$(if $(filter final,$(PARENT)),pzu_final,pzu)
+PARENT_RESULTS := $(PARENT_BUILD)/flow/results/asap7/pzu/base
+PLACE := $(PARENT_BUILD)/place
+CTS := $(PARENT_BUILD)/cts
+endif
 FINAL := $(BUILD)/final
 SELFTEST := $(BUILD)/selftest
 LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -80,10 +92,12 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# The final revision's sources: a copy of the base revision's RTL, model, bench and cases with the patches of
-# eco/final applied in name order. The copy's own list of files is read once it is written.
-ifeq ($(REVISION),final)
-ECO_PATCHES := $(sort $(wildcard eco/final/*.patch))
+# The sources of the final revision and of the change levels: a copy of the base revision's RTL, model, bench and
+# cases with the patches of eco/final, then those of the level's folder under eco/eco1, applied in name order. The
+# copy's own list of files is read once it is written.
+ifneq ($(SOURCE),.)
+ECO_PATCHES := $(if $(filter final,$(PARENT)),$(sort $(wildcard eco/final/*.patch))) \
+    $(if $(ECO_LEVEL),$(sort $(wildcard eco/eco1/$(PARENT)/*.patch)))
 BASE_SOURCES := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/*.svh tests/*/*) design.json
 
 $(eval $(call content_stamp,source,$(BASE_SOURCES) $(ECO_PATCHES) scripts/patched_design.py))
@@ -94,7 +108,7 @@ $(SOURCE)/files.mk: $(STAMPS)/source
 	for patch in $(ECO_PATCHES); do echo "source: applying $$patch"; \
 	    patch -d $(SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/patched_design.py $(SOURCE)
-	echo "# written by make: the final revision's sources stand in $(SOURCE)" > $@
+	echo "# written by make: the sources of revision $(REVISION) stand in $(SOURCE)" > $@
 
 include $(SOURCE)/files.mk
 endif
@@ -113,6 +127,34 @@ $(NETLIST): $(STAMPS)/synth
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/synth NUM_CORES=$(NUM_CORES) SDC_FILE=constraints/func.sdc \
 	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" RTL_FILES="$(RTL_FILES)" $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
 	grep -E "^(cells|registers|area|worst slack)" $(BUILD)/synth/synth.log
+
+# Time a saved stage at each corner, one session a corner as the sign-off does.
+define stage_timing
+	mkdir -p $(1)
+	for corner in slow fast; do PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(1) STAGE_DB=$(2) PARASITICS=$(3) \
+	    TIMING_CORNER=$$corner $(LAYOUT_SHELL) flow/stage_report.tcl > $(1)/report_$$corner.log 2>&1 \
+	    || { tail -20 $(1)/report_$$corner.log; exit 1; }; grep -h "^stage_report\|^clock_report" $(1)/report_$$corner.log; done
+endef
+
+# Write a saved stage as DEF for the open tools and the sign-off.
+define stage_def
+	mkdir -p $(1)
+	echo "read_db $(2); write_def $(1)/pzu.def" > $(1)/write_def.tcl
+	$(LAYOUT_SHELL) $(1)/write_def.tcl > $(1)/write_def.log 2>&1
+endef
+
+# Write a saved stage as Verilog, without its physical cells, for the scan simulation and the equivalence check.
+define stage_netlist
+	echo "read_db $(2); write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(1)/pzu.v" > $(1)/write_netlist.tcl
+	$(LAYOUT_SHELL) $(1)/write_netlist.tcl > $(1)/write_netlist.log 2>&1 || (tail -20 $(1)/write_netlist.log; false)
+endef
+
+# Stage reports hang on the saved stage and on their own scripts, so that changing a report never reruns the flow.
+$(eval $(call content_stamp,report,flow/stage_report.tcl flow/clock_report.tcl flow/clock_arrival.tcl flow/corner_libraries.tcl \
+    constraints/func.sdc))
+
+# The stages of a revision. A change level is laid out by its metal-only change alone (below).
+ifeq ($(ECO_LEVEL),)
 
 # floorplan, macros, pins, scan swap, taps and grid
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -169,31 +211,6 @@ $(PLACE)/pzu.def: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	    $(LAYOUT_SHELL) flow/place_report.tcl > $(PLACE)/report.log 2>&1 || (tail -20 $(PLACE)/report.log; false)
 	PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DIR=$(PLACE) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/place_image.tcl > $(PLACE)/image.log 2>&1 || (tail -20 $(PLACE)/image.log; false)
-
-# Time a saved stage at each corner, one session a corner as the sign-off does.
-define stage_timing
-	mkdir -p $(1)
-	for corner in slow fast; do PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(1) STAGE_DB=$(2) PARASITICS=$(3) \
-	    TIMING_CORNER=$$corner $(LAYOUT_SHELL) flow/stage_report.tcl > $(1)/report_$$corner.log 2>&1 \
-	    || { tail -20 $(1)/report_$$corner.log; exit 1; }; grep -h "^stage_report\|^clock_report" $(1)/report_$$corner.log; done
-endef
-
-# Write a saved stage as DEF for the open tools and the sign-off.
-define stage_def
-	mkdir -p $(1)
-	echo "read_db $(2); write_def $(1)/pzu.def" > $(1)/write_def.tcl
-	$(LAYOUT_SHELL) $(1)/write_def.tcl > $(1)/write_def.log 2>&1
-endef
-
-# Write a saved stage as Verilog, without its physical cells, for the scan simulation and the equivalence check.
-define stage_netlist
-	echo "read_db $(2); write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(1)/pzu.v" > $(1)/write_netlist.tcl
-	$(LAYOUT_SHELL) $(1)/write_netlist.tcl > $(1)/write_netlist.log 2>&1 || (tail -20 $(1)/write_netlist.log; false)
-endef
-
-# Stage reports hang on the saved stage and on their own scripts, so that changing a report never reruns the flow.
-$(eval $(call content_stamp,report,flow/stage_report.tcl flow/clock_report.tcl flow/clock_arrival.tcl flow/corner_libraries.tcl \
-    constraints/func.sdc))
 
 # clock trees with the early macro branch, scan chains by clock leaf and the scan enable tree, then repair at both
 # corners
@@ -268,6 +285,39 @@ $(FINAL)/pzu.gds: $(ROUTE)/pzu.def
 	cp $(RESULTS)/6_final.def $(FINAL)/pzu.def
 	cp $(RESULTS)/6_final.gds $(FINAL)/pzu.gds
 
+else
+
+# A metal-only change: its gates are found in the parent's routed netlist, made of spare cells on the parent's
+# final database and routed, then the GDS is written as the flow writes it. The parent is built first.
+ECO_DIR := $(BUILD)/eco
+
+.PHONY: parent-layout
+
+parent-layout:
+	$(MAKE) --no-print-directory REVISION=$(PARENT) final $(PARENT_BUILD)/final/pzu.v
+
+$(eval $(call content_stamp,eco,$(PARENT_BUILD)/final/pzu.def scripts/eco1_recipe.py tools/eco_metal.tcl \
+    scripts/eco_report.py))
+$(STAMPS)/eco: parent-layout
+
+final: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
+
+$(FINAL)/pzu.gds: $(STAMPS)/eco
+	rm -rf $(ECO_DIR) $(BUILD)/flow && mkdir -p $(ECO_DIR) $(RESULTS) $(FLOW_LOGS) $(FINAL)
+	python3 scripts/eco1_recipe.py --netlist $(PARENT_BUILD)/final/pzu.v --platform $(PLATFORM_DIR) \
+	    --out $(ECO_DIR)/recipe.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$(PARENT_RESULTS)/6_final.odb ECO_RECIPE=$(ECO_DIR)/recipe.txt \
+	    ECO_OUT=$(RESULTS) $(ECO_METAL) > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	grep "^eco_metal" $(ECO_DIR)/eco.log
+	$(FLOW) do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	cp $(RESULTS)/6_final.def $(FINAL)/pzu.def
+	python3 scripts/eco_report.py --start $(PARENT_BUILD)/final/pzu.def --eco $(FINAL)/pzu.def \
+	    > $(ECO_DIR)/report.txt || { cat $(ECO_DIR)/report.txt; exit 1; }
+	grep -v "^eco_report: net " $(ECO_DIR)/report.txt
+	cp $(RESULTS)/6_final.gds $(FINAL)/pzu.gds
+
+endif
+
 $(FINAL)/report_fast.log: $(FINAL)/pzu.gds $(STAMPS)/report
 	$(call stage_timing,$(FINAL),$(RESULTS)/6_final.odb,extraction)
 
@@ -279,14 +329,17 @@ GATE := $(BUILD)/gate
 FLOW_REPORTS := $(BUILD)/flow/reports/asap7/pzu/base
 FLOW_LOGS := $(BUILD)/flow/logs/asap7/pzu/base
 GATE_SESSIONS := slow-func slow-shift fast-func fast-shift
+# A change level's routing is judged by the change's own detailed route.
+GATE_DRC_REPORT := $(if $(ECO_LEVEL),$(RESULTS)/eco_drc.rpt,$(FLOW_REPORTS)/5_route_drc.rpt)
+GATE_ROUTE_LOG := $(if $(ECO_LEVEL),$(ECO_DIR)/eco.log,$(FLOW_LOGS)/5_2_route.log)
 
 define flow_gate
 	rm -rf $(1) && mkdir -p $(1)
 	for session in $(GATE_SESSIONS); do corner=$${session%-*}; mode=$${session#*-}; \
 	    PLATFORM_DIR=$(PLATFORM_DIR) GATE_DIR=$(1) GATE_DB=$(2) GATE_SDC=$(3)/$$mode.sdc GATE_CORNER=$$corner \
 	    GATE_MODE=$$mode GATE_LAYOUT=$$(test $$session = slow-func && echo 1 || echo 0) \
-	    GATE_SPEF=$(FINAL)/pzu_$$corner.spef ROUTE_DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \
-	    ROUTE_LOG=$(FLOW_LOGS)/5_2_route.log $(CHECK_SHELL) flow/flow_gate.tcl > $(1)/$$session.log 2>&1; \
+	    GATE_SPEF=$(FINAL)/pzu_$$corner.spef ROUTE_DRC_REPORT=$(GATE_DRC_REPORT) \
+	    ROUTE_LOG=$(GATE_ROUTE_LOG) $(CHECK_SHELL) flow/flow_gate.tcl > $(1)/$$session.log 2>&1; \
 	    status=$$?; grep -h "^flow gate: " $(1)/$$session.log; \
 	    echo "flow gate item: session/$$session $$(test $$status = 0 && echo pass || echo fail) exit $$status" \
 	    >> $(1)/$$session.log; done
@@ -358,9 +411,9 @@ check-base-floorplan-selftest: build/pzu/floorplan/pzu.def $(BUILD)/floorplan/pz
 	! python3 scripts/compare_floorplan.py --base build/pzu/floorplan/pzu.def --revision $(SELFTEST)/moved_macro.def
 	@echo "check-base-floorplan-selftest: the match failed on a floorplan with one macro moved"
 
-check-vt: $(NETLIST) $(PLACE)/pzu.def
+check-vt: $(NETLIST) $(CHECK_DEF)
 	python3 scripts/check_vt.py $(NETLIST)
-	python3 scripts/check_vt.py $(PLACE)/pzu.def
+	python3 scripts/check_vt.py $(CHECK_DEF)
 
 # Run a project check whose miss may stand in signoff/pending under a key of its own: a listed miss is reported
 # and passes, and a listed row under which the check passes fails as stale.
@@ -374,14 +427,16 @@ endef
 check-utilization: $(PLACE)/pzu.def
 	$(call pending_check,$(UTILIZATION_CHECK) --def $(PLACE)/pzu.def,$(SIGNOFF_NAME)-utilization)
 
-# The chains are stitched again after the tree, so the floorplan check traces them in that stage.
-CHAIN_CHECK := --chains $(CTS)/scan_chains.txt --chains-def $(CTS)/pzu.def
+# The chains are stitched again after the tree, so the floorplan check traces them in that stage, and in a change
+# level through the changed layout. The spare and Vt checks read the changed layout too.
+CHAIN_CHECK := --chains $(CTS)/scan_chains.txt --chains-def $(if $(ECO_LEVEL),$(FINAL),$(CTS))/pzu.def
+CHECK_DEF := $(if $(ECO_LEVEL),$(FINAL),$(PLACE))/pzu.def
 
-check-floorplan: $(PLACE)/pzu.def $(CTS)/pzu.def
+check-floorplan: $(PLACE)/pzu.def $(CHECK_DEF)
 	$(FLOORPLAN_CHECK) --def $(PLACE)/pzu.def --config flow/config.mk $(CHAIN_CHECK)
 
-check-spares: $(PLACE)/pzu.def
-	$(SPARES_CHECK) --def $(PLACE)/pzu.def
+check-spares: $(CHECK_DEF)
+	$(SPARES_CHECK) --def $(CHECK_DEF)
 
 # Each check must fail on a doctored copy of its input.
 check-floorplan-selftest: $(PLACE)/pzu.def $(CTS)/pzu.def
@@ -406,6 +461,7 @@ check-floorplan-selftest: $(PLACE)/pzu.def $(CTS)/pzu.def
 	@echo "selftest: every check failed on its doctored input"
 
 # Netlists of the saved stages. They hang on the databases alone, so that asking for one never reruns the flow.
+ifeq ($(ECO_LEVEL),)
 $(PLACE)/pzu.v: $(PLACE)/pzu.odb
 	$(call stage_netlist,$(PLACE),$(PLACE)/pzu.odb)
 
@@ -414,6 +470,7 @@ $(CTS)/pzu.v: $(RESULTS)/4_cts.odb
 
 $(ROUTE)/pzu.v: $(RESULTS)/5_route.odb
 	$(call stage_netlist,$(ROUTE),$(RESULTS)/5_route.odb)
+endif
 
 $(FINAL)/pzu.v: $(RESULTS)/6_final.odb
 	$(call stage_netlist,$(FINAL),$(RESULTS)/6_final.odb)
@@ -427,6 +484,12 @@ LAYOUT_NETLIST := $(LAYOUT_STAGE)/pzu.v
 SCAN_DEFS := $(wildcard $(CTS)/pzu.def $(ROUTE)/pzu.def $(FINAL)/pzu.def)
 SCAN_STAGE := $(if $(SCAN_DEFS),$(patsubst %/,%,$(dir $(firstword $(shell ls -t $(SCAN_DEFS))))),$(CTS))
 SCAN_NETLIST := $(SCAN_STAGE)/pzu.v
+
+# A change level's layout netlist is always that of its change.
+ifneq ($(ECO_LEVEL),)
+LAYOUT_NETLIST := $(FINAL)/pzu.v
+SCAN_NETLIST := $(FINAL)/pzu.v
+endif
 
 # scan shift through every chain, unknowns after reset, equivalence with the RTL
 include tools/verify.mk
@@ -539,6 +602,25 @@ layout-figures: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 	grep -q "^clock_report: fast, macro branch ahead" $(FIGURES)/timing.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DIR=$(FIGURES) IMAGE_DEF=$(FINAL)/pzu.def QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/final_image.tcl > $(FIGURES)/image.log 2>&1 || (tail -20 $(FIGURES)/image.log; false)
+
+# Paths through a metal-only change: each net it connects and each pin it moves, setup at the slow corner and hold
+# at the fast one, in both modes, one session each. A negative slack fails.
+CHANGE_SESSIONS := slow-func slow-shift fast-func fast-shift
+
+.PHONY: change-paths
+
+change-paths: $(FINAL)/report_fast.log
+	mkdir -p $(FIGURES)
+	for session in $(CHANGE_SESSIONS); do corner=$${session%-*}; mode=$${session#*-}; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) TIMING_CORNER=$$corner TIMING_MODE=$$mode CHANGE_DB=$(RESULTS)/6_final.odb \
+	    CHANGE_SPEF=$(FINAL)/pzu_$$corner.spef CHANGE_RECIPE=$(ECO_DIR)/recipe.txt REPORT_DIR=$(FIGURES) \
+	    $(CHECK_SHELL) flow/change_paths.tcl > $(FIGURES)/change_paths_$$session.log 2>&1 \
+	    || { tail -20 $(FIGURES)/change_paths_$$session.log; exit 1; }; done
+	grep -h "^change_paths: " $(foreach session,$(CHANGE_SESSIONS),$(FIGURES)/change_paths_$(session).log) \
+	    > $(FIGURES)/change_paths.txt
+	grep " worst " $(FIGURES)/change_paths.txt
+	test $$(grep -c " worst " $(FIGURES)/change_paths.txt) = 4
+	! grep -q "slack -\|FAIL" $(FIGURES)/change_paths.txt
 
 # The whole sign-off from a clean build, then the project's own checks. Every step runs once the layout is built,
 # and the target fails unless each passes and the sign-off's verdict is SIGNOFF PASS.

@@ -20,7 +20,7 @@ Excerpt of the report:
    PASS  gatesim     20 of 20     PASS  power        4 of 4      PASS  ir           2 of 2
    PASS  lvs          7 of 7      PASS  drc          3 of 3      PASS  routing      5 of 5
    PASS  goals        8 of 8      PASS  sdc         21 of 21     PASS  constrained 19 of 19
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no folder of locked limits beside the checkout, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pzu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record

@@ -24,7 +24,7 @@ db88965a7c99, ``5_1_grt`` 734abed4e227, ``5_2_route`` d8c992b222c6).
      - none (scan_out[9] left inverted)
      - 1 of 16 scan_out ports inverted; one inverter ahead of the port buffer
        ``output2156`` of ``scan_out[9]``, routed with 0 violations
-   * - After the hold ECO at the slow and then the fast corner (laypnr's own extraction)
+   * - After the hold ECO at the slow and then the fast corner (the layout tool's own extraction)
      - setup +9.0, hold +3.6 slow; hold +5.2 fast
      - setup +9.0, hold +3.6 slow; hold +5.2 fast
    * - Final stage report, slow corner

@@ -105,9 +105,11 @@ def read_def(path):
             elif word == "NET":
                 pin["net"] = unescape(words[index + 1])
         design.pins[unescape(words[1])] = pin
+    # Connections come before the first option, and a routed net's points after it.
     for words in statements(text, "NETS"):
+        end = words.index("+") if "+" in words else len(words)
         design.nets[unescape(words[1])] = [(unescape(words[index + 1]), words[index + 2])
-                                           for index in range(2, len(words) - 3)
+                                           for index in range(2, end - 3)
                                            if words[index] == "(" and words[index + 3] == ")"]
     return design
 
