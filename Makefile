@@ -302,7 +302,7 @@ $(STAMPS)/eco: parent-layout
 
 final: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 
-$(FINAL)/pzu.gds: $(STAMPS)/eco
+$(FINAL)/pzu.gds: $(STAMPS)/eco $(NETLIST)
 	rm -rf $(ECO_DIR) $(BUILD)/flow && mkdir -p $(ECO_DIR) $(RESULTS) $(FLOW_LOGS) $(FINAL)
 	python3 scripts/eco1_recipe.py --netlist $(PARENT_BUILD)/final/pzu.v --platform $(PLATFORM_DIR) \
 	    --out $(ECO_DIR)/recipe.txt
@@ -522,7 +522,7 @@ equiv-selftest: $(NETLIST) $(VERIFY)/stages/pzu.v
 # The final revision's sources are patched and its bench run first, then both layouts are built side by side,
 # and the final revision's flow gate, checks and equivalence follow the base revision's.
 CI_BASE_STEPS := check-flow layout-figures ci-early checks equiv scan-sim xcheck
-CI_STEPS := ci-signoff ci-signoff-final ci-layouts ci-checks
+CI_STEPS := ci-signoff ci-signoff-final ci-signoff-eco ci-layouts ci-checks ci-eco
 SIGNOFF_OUT := build/signoff
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_FINAL_SIGNOFF_CHECKS := lock,design,bench
@@ -531,7 +531,21 @@ CI_FINAL_SIGNOFF_CHECKS := lock,design,bench
 CI_FINAL_STAGE := cts
 CI_FINAL_STEPS := ci-early checks equiv-synth
 
-.PHONY: ci ci-signoff ci-early ci-signoff-final ci-layouts ci-layout-final ci-checks ci-base-checks ci-final-checks
+.PHONY: ci ci-signoff ci-early ci-signoff-final ci-layouts ci-layout-final ci-checks ci-base-checks ci-final-checks \
+    ci-signoff-eco ci-eco
+
+# The change levels' lock, design and bench, each on its patched copy, then the base revision's change on the
+# database that CI routes, with the paths through it, the checks, equivalence and the scan shift.
+CI_ECO_STEPS := final change-paths checks equiv scan-sim
+
+ci-signoff-eco:
+	for level in $(ECO_LEVELS); do $(MAKE) --no-print-directory REVISION=$$level \
+	    CI_SIGNOFF_CHECKS=$(CI_FINAL_SIGNOFF_CHECKS) ci-signoff || exit 1; done
+
+ci-eco:
+	for step in $(CI_ECO_STEPS); do echo "== ci: change level eco1 $$step"; start=$$(date +%s); \
+	    $(MAKE) -j1 --no-print-directory REVISION=eco1 $$step || exit 1; \
+	    echo "== ci: change level eco1 $$step passed in $$(( $$(date +%s) - start )) s"; done
 
 ci-signoff-final:
 	$(MAKE) --no-print-directory REVISION=final CI_SIGNOFF_CHECKS=$(CI_FINAL_SIGNOFF_CHECKS) ci-signoff
@@ -622,15 +636,41 @@ change-paths: $(FINAL)/report_fast.log
 	test $$(grep -c " worst " $(FIGURES)/change_paths.txt) = 4
 	! grep -q "slack -\|FAIL" $(FIGURES)/change_paths.txt
 
+# The five worst setup paths at the slow corner and hold paths at the fast one in each mode, with what makes up each,
+# on the sign-off's own extraction, one session each. Run it after whole-signoff.
+WORST := $(BUILD)/worst
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/parasitics
+
+.PHONY: worst-paths
+
+worst-paths: $(RESULTS)/6_final.odb
+	rm -rf $(WORST) && mkdir -p $(WORST)
+	for session in $(CHANGE_SESSIONS); do corner=$${session%-*}; mode=$${session#*-}; \
+	    spef=$(SIGNOFF_SPEF)/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	    test -f $$spef || { echo "worst-paths: no sign-off extraction $$spef"; exit 1; }; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DB=$(RESULTS)/6_final.odb TIMING_SPEF=$$spef TIMING_CORNER=$$corner \
+	    TIMING_SDC=constraints/$$mode.sdc TIMING_REPORT=$(WORST)/$$session.rpt $(CHECK_SHELL) flow/worst_paths.tcl \
+	    > $(WORST)/$$session.log 2>&1 || { tail -20 $(WORST)/$$session.log; exit 1; }; \
+	    grep -h "^worst_paths" $(WORST)/$$session.log; done
+
 # The whole sign-off from a clean build, then the project's own checks. Every step runs once the layout is built,
 # and the target fails unless each passes and the sign-off's verdict is SIGNOFF PASS.
-SIGNOFF_STEPS := final whole-signoff check-flow checks layout-figures equiv scan-sim xcheck
+SIGNOFF_STEPS := final whole-signoff check-flow checks layout-figures $(if $(ECO_LEVEL),change-paths) equiv scan-sim \
+    xcheck
 
-.PHONY: signoff revision-signoff layouts whole-signoff
+.PHONY: signoff signoff-1.0 revision-signoff layouts whole-signoff
 
-# Both revisions: the base floorplan first, since the final revision starts from it, then both layouts side by
-# side, then each revision's sign-off and checks in turn.
+# The change levels, which supersede release 1.0: the base floorplan first, since the final revision starts from it,
+# then both release 1.0 layouts side by side, then each level's change, sign-off and checks in turn.
 signoff:
+	@$(MAKE) --no-print-directory REVISION=base floorplan
+	@$(MAKE) --no-print-directory -j2 -k layouts || echo "signoff: a layout failed; its revision stops at its first step"
+	@failed=""; for revision in $(ECO_LEVELS); do echo "==== signoff: revision $$revision"; \
+	    $(MAKE) --no-print-directory REVISION=$$revision revision-signoff || failed="$$failed $$revision"; done; \
+	    echo "signoff: revisions failed:$${failed:- none}"; test -z "$$failed"
+
+# The two revisions of release 1.0 as they were released.
+signoff-1.0:
 	@$(MAKE) --no-print-directory REVISION=base floorplan
 	@$(MAKE) --no-print-directory -j2 -k layouts || echo "signoff: a layout failed; its revision stops at its first step"
 	@failed=""; for revision in base final; do echo "==== signoff: revision $$revision"; \
@@ -663,7 +703,8 @@ VIEWS := $(BUILD)/views
 .PHONY: views revision-views
 
 views:
-	for revision in base final; do $(MAKE) --no-print-directory REVISION=$$revision revision-views || exit 1; done
+	for revision in base final $(ECO_LEVELS); do $(MAKE) --no-print-directory REVISION=$$revision revision-views \
+	    || exit 1; done
 
 revision-views: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)

@@ -183,7 +183,8 @@ What differs between the revisions
 ==================================
 
 The final revision adds fixed-point narrowing (NARROW_FXP, kind 5), its ingress stage
-and the STATUS.SATURATED bit, and REVISION reads 2. Every latency is one cycle longer.
+and the STATUS.SATURATED bit, and REVISION reads 2 in bits 7:0. Every latency is one cycle
+longer.
 The outline, pins, macro places, power grid, clocks, resets, port budgets and scan
 ports are the same. The final revision's netlist is larger, so its utilization, cell
 count, hold buffers and power differ, and each revision has its own views.

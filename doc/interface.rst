@@ -368,7 +368,8 @@ An operation with any reason bit set is illegal.
 
 An illegal operation is accepted and consumes exactly beats_a and beats_b source beats,
 but it writes no destination beat. It sets STATUS.ILLEGAL when any of bits 0 to 7 is
-set and STATUS.DISABLED when bit 8 is set, and it loads FAULT. Both are updated at the
+set and STATUS.DISABLED when bit 8 is set, and it loads FAULT when the rule of section
+Registers lets it. Both are updated at the
 third core edge after the edge at which the operation is accepted. That edge is called
 the event edge below.
 
@@ -503,9 +504,9 @@ so 0x001 reaches REVISION. Fields not listed read 0.
 STATUS bits are sticky. Writing 1 to a bit clears it, and writing 0 leaves it. FAULT
 holds the first illegal operation after a core reset or after the last clear of
 FAULT.VALID: an illegal operation (any reason bit set, bit 8 included) loads its kind,
-VD and reason bits and sets VALID only if VALID is 0 before its event edge. A later
-illegal operation still sets STATUS.ILLEGAL or STATUS.DISABLED and leaves FAULT as it
-stands. A write of 1 to STATUS.ILLEGAL (bit 0, with ``axi_wstrb[0]`` 1) also clears
+VD and reason bits and sets VALID if VALID is 0 before its event edge, or if a write of 1
+to STATUS.ILLEGAL acts at that edge. Any other illegal operation still sets
+STATUS.ILLEGAL or STATUS.DISABLED and leaves FAULT as it stands. A write of 1 to STATUS.ILLEGAL (bit 0, with ``axi_wstrb[0]`` 1) also clears
 FAULT.VALID at the core edge at which the write acts, so that the next illegal operation
 loads FAULT again; the other FAULT fields keep their value until then. Writing 1 to
 STATUS.DISABLED or STATUS.SATURATED alone leaves FAULT as it stands, so after a disabled
@@ -602,21 +603,27 @@ Meeting requests
        cycles of that edge the order is free. The same holds around the edge at which an
        AXI reset clears CONTROL.
    * - Two illegal operations
-     - FAULT holds the earlier one, and each sets its STATUS bit. (FAULT held the later
-       one in release 1.0.)
+     - FAULT holds the earlier one if VALID is 0 before its event edge, and otherwise
+       keeps what it held. Each sets its STATUS bit. (FAULT held the later one in
+       release 1.0.)
    * - STATUS write of 1 to ILLEGAL and an illegal operation
      - If the operation's event edge is the core edge at which the write acts, FAULT
        loads that operation and VALID is 1 after the edge, whatever VALID was before;
        STATUS.ILLEGAL stays set if the operation sets it. An operation whose event edge
        is earlier is treated by the FAULT rule as it stands then, and the write then
-       clears VALID (its fields stay). An operation whose event edge is later loads
-       FAULT, since VALID is 0 by then.
+       clears VALID (its fields stay). The first operation whose event edge is later
+       loads FAULT, since VALID is 0 by then.
+   * - FAULT read and STATUS write of 1 to ILLEGAL
+     - A read at R shows VALID as cleared by a write with A <= R, unless an illegal
+       operation's event edge lies between the core edge at which the write acts and
+       the core edge at which the read samples. A read with R < A shows VALID as it was.
    * - STATUS write of 1 to ILLEGAL and a core reset
      - In a core cycle in which the core domain is in reset, the write answers SLVERR and
        has no effect (section AXI4-Lite behaviour), and the reset clears FAULT. A reset
-       that begins at edge A of the write, or one core cycle later, lets the write answer
-       OKAY, and the reset clears FAULT at the edge at which the write acts. After the
-       reset the first illegal operation loads FAULT.
+       whose edge P + 1 (section Resets) is edge A of the write, or the core edge after
+       it, lets the write answer OKAY. The write's clear and the reset then meet at that
+       core edge or the next one, and FAULT is 0 when the reset ends. A read in between
+       answers SLVERR. After the reset the first illegal operation loads FAULT.
    * - Access to a core-domain register during a core reset
      - SLVERR, read data 0, no effect (section AXI4-Lite behaviour).
    * - Core reset that begins at edge A of a core-domain write, or one core cycle later

@@ -956,9 +956,10 @@ What changes
   write acts, so that the next illegal operation loads FAULT again. The other FAULT
   fields keep their value until then.
 * Where that clear and an illegal operation's event edge meet, FAULT loads the
-  operation and VALID stays 1, as a status event at the edge of a STATUS write stays
-  set. A write that meets a core reset answers SLVERR and has no effect, and the reset
-  clears FAULT, as before.
+  operation and VALID is 1 after that edge, as a status event at the edge of a STATUS
+  write stays set. Where the clear meets a core reset, the reset clears FAULT, and the
+  write answers as the interface gives in section Core-domain registers during a core
+  reset.
 * REVISION gives the metal level in bits 15:8, which read 1 after this change:
   0x0000_0101 in the base revision and 0x0000_0102 in the final revision. Bits 7:0 keep
   the revision.
@@ -969,9 +970,16 @@ Registers and Meeting requests.
 
 Software that reads FAULT takes its meaning from REVISION bits 15:8: 0 means the last
 illegal operation since reset (release 1.0), 1 the first since reset or since the last
-clear. An illegal operation whose event edge falls between a FAULT read and the clear
-that follows it is lost from FAULT and from STATUS.ILLEGAL, as a STATUS event before a
-clear already was in release 1.0.
+clear. Software that compares the whole REVISION word must compare bits 7:0 alone to
+find the revision. To take a fault, read STATUS, and if ILLEGAL or DISABLED is set, read
+FAULT, then write 1 to bit 0 together with the other bits that were set, directly after
+the read, so that FAULT loads again. An illegal operation whose event edge falls after
+the core edge at which the FAULT read samples and before the core edge at which the
+write acts is kept in no register (in release 1.0, FAULT still held it). A disabled
+operation in that window leaves STATUS.DISABLED set. If you clear DISABLED alone, FAULT
+keeps the disabled operation and later illegal operations are not recorded, since only
+a write of 1 to bit 0 lets FAULT load again. Re-arming on bit 1 too would cost one more
+gate, but the change keeps to the rule as it was asked for.
 
 Why in metal
 ------------
@@ -984,17 +992,19 @@ the change does not need.
 Logic of the change
 -------------------
 
-FAULT.VALID moves from the gated clock of the FAULT record to the free core clock at its
-gate's input, since it must now also clear without an illegal operation, while the
-record's fields may load only with one. With ``ev`` the OR of the decoder's illegal and
-disabled events, ``clr`` the write of 1 to STATUS.ILLEGAL at this edge, and ``rst`` the
-core domain's reset:
+FAULT.VALID moves from the gated clock of the FAULT record to the free clock leaf of
+STATUS.ILLEGAL, since it must now also clear without an illegal operation, while the
+record's fields may load only with one. That leaf arrives with the register block's
+other flops. The net at the gate's input arrives one buffer higher up the tree, and the
+scan hop from FAULT.VALID to the next record flop then keeps too little hold at the fast
+corner. With ``ev`` the OR of the decoder's illegal and disabled events, ``clr`` the
+write of 1 to STATUS.ILLEGAL at this edge, and ``rst`` the core domain's reset:
 
 * load = ev and (not VALID or clr); the record's clock gate is enabled by load or rst.
 * next VALID = not rst and (load or (VALID and not clr)), which equals
   not rst and (ev or (VALID and not clr)).
-* REVISION bit 8 of the read data is 1 where the read is mapped, not in reset, and reads
-  index 0. The register holding ``axi_rdata[8]`` takes the OR of its old input and that
+* REVISION bit 8 of the read data is 1 where the read is mapped, the AXI domain is not
+  in reset, and the read takes index 0. The register holding ``axi_rdata[8]`` takes the OR of its old input and that
   term.
 
 The record's fields, the STATUS bits and the read path stay as they were. No state is
@@ -1011,4 +1021,94 @@ their inputs from the cluster's tie net, connects the logic above and routes onl
 nets whose pins changed. No cell is added, removed, moved or resized, and fill stays as
 it was. The spares used, the routed nets and the spares left are recorded in the run
 record of the change.
+
+The register block has no cluster of its own, so the gates come from the clusters of the
+channels and of gather control that stand nearest the nets they join. The clear of
+STATUS.ILLEGAL is not a net of either netlist, since synthesis folded it into the STATUS
+logic, so it is rebuilt from the STATUS write decode and ``write_data[0]``. The final
+revision's decode has the other polarity and takes one more inverter.
+
+.. list-table:: Gates of the change
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Net
+     - Gate
+     - Inputs
+   * - ``eco1_status_write_n``
+     - INV
+     - the STATUS write decode (final revision only)
+   * - ``eco1_clear``
+     - NOR2
+     - inverse STATUS write decode, ``write_data[0]`` QN
+   * - ``eco1_kept``
+     - NOR2
+     - FAULT.VALID QN, ``eco1_clear``
+   * - ``eco1_load``
+     - AOI21
+     - ``ev_illegal`` QN and ``ev_disabled`` QN, ``eco1_kept``
+   * - ``eco1_valid_next_n``
+     - OAI21
+     - ``eco1_load``, ``eco1_kept``, inverse core reset
+   * - ``eco1_valid_next``
+     - INV
+     - ``eco1_valid_next_n``, to FAULT.VALID's D
+   * - ``eco1_load_n``
+     - INV
+     - ``eco1_load``
+   * - ``eco1_gate_enable``
+     - NAND2
+     - ``eco1_load_n``, inverse core reset, to the record gate's enable
+   * - ``eco1_index_low``
+     - NAND2
+     - ``read_index[0]`` QN, ``read_index[1]`` QN
+   * - ``eco1_index_high``
+     - NAND2
+     - ``read_index[2]`` QN, inverse AXI reset
+   * - ``eco1_mapped_low``
+     - NOR2
+     - ``eco1_index_low``, ``read_mapped`` QN
+   * - ``eco1_select_high``
+     - INV
+     - ``eco1_index_high``
+   * - ``eco1_read_bit_n``
+     - AOI21
+     - ``eco1_mapped_low`` and ``eco1_select_high``, the old input of ``axi_rdata[8]``
+   * - ``eco1_read_bit``
+     - INV
+     - ``eco1_read_bit_n``, to ``axi_rdata[8]``'s D
+
+The old enable gate of the record and the old driver of ``axi_rdata[8]``'s input are
+left without a load and stay in place.
+
+Reach of the spares
+-------------------
+
+.. list-table:: Spares used by the change (run r24)
+   :header-rows: 1
+   :widths: 18 30 20 32
+
+   * - Revision
+     - Clusters (gates)
+     - Cluster to nets
+     - Longest new nets
+   * - base
+     - channel A 20 (8), channel A 19 (5)
+     - 7 um (FAULT), 20 to 25 um (REVISION)
+     - ``eco1_read_bit`` 40.5 um, ``_34494_`` 39.0 um, FAULT.VALID QN 41.9 um
+   * - final
+     - gather control 03 (8), channel B 17 (5), channel A 18 (1)
+     - 22 um (FAULT), 19 to 37 um (REVISION)
+     - ``eco1_read_bit`` 47.3 um, ``eco1_load_n`` 46.4 um, ``eco1_index_low`` 45.2 um
+
+Every gate came within 40 um of the nets it joins, and the longest new net ran 47 um on
+M4 to M7. A cluster holds two inverters, so a group of gates that needs three takes one
+from the next cluster, and its nets cross between the two (``eco1_load`` and
+``eco1_load_n`` in the final revision, 45 um each).
+
+For a later spare plan, the distance from each cell of a unit to its nearest cluster
+(release 1.0 layouts, medians) is 19 to 20 um in the register block and the AXI slave,
+15 to 19 um in the operation decoder, 17 to 19 um in the sequencer and 28 um in egress,
+against 10 to 11 um in gather control. A cluster beside the register block with three or
+four inverters would have held the whole change.
 

@@ -1,6 +1,6 @@
-===================
-Final revision ECO
-===================
+=====================
+Revisions and changes
+=====================
 
 The final revision adds fixed-point narrowing (NARROW_FXP) to the frozen base revision.
 Its RTL, reference model, testbench and cases are kept as patches against the base
@@ -28,3 +28,36 @@ sign-off configuration is ``signoff/pzu_final.toml``.
 
 To change the final revision, apply the patches to a checkout of the base revision, edit,
 and write each patch again with ``git diff`` over its own folders.
+
+Metal-only change 1
+===================
+
+Metal-only change 1 (specification, section Metal-only change 1) is made to both
+revisions of release 1.0. Its sources are patched once more, on top of each parent's.
+
+.. list-table:: Change levels
+   :header-rows: 1
+
+   * - Level
+     - Sources
+     - Layout
+     - Sign-off
+   * - ``eco1``
+     - base sources with ``eco1/base/*.patch``
+     - the base revision's routed database with the change
+     - ``signoff/pzu_eco1.toml``
+   * - ``final_eco1``
+     - base sources with ``final/*.patch``, then ``eco1/final/*.patch``
+     - the final revision's routed database with the change
+     - ``signoff/pzu_final_eco1.toml``
+
+In each folder, ``01_rtl.patch`` holds the RTL and ``02_bench.patch`` the reference
+model, testbench, cases and the design file's bench runs. ``make REVISION=eco1 final``
+builds the parent revision's layout if it is missing, synthesizes the changed RTL (the
+sign-off compares the change with it), finds the change's gates in the parent's routed
+netlist (``scripts/eco1_recipe.py``), makes them of spare cells on the parent's final
+database and writes DEF, GDS and netlist under ``build/pzu_eco1``. ``eco/report.txt``
+there lists the spares used and the nets routed again. ``make REVISION=eco1`` with
+``change-paths``, ``checks``, ``equiv``, ``scan-sim`` and ``xcheck`` runs the project's
+own checks on the change, and the release 1.0 revisions build as before.
+
