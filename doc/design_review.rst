@@ -7,7 +7,9 @@ recomputing its budgets. Rows R1 to R15 come from the first reading and rows S1 
 from a second reading of the plan. Rows T1 to T3 are changes that the design made to the
 plan, each with the case that called for it. Rows F1 to F8 come from a review of the
 final revision's plan (specification and interface, sections Final revision) before its
-RTL was written. Every fix is part of the Hornet-PZU
+RTL was written. Rows C1 to C12 come from a review of metal-only change 1 (specification,
+section Metal-only change 1, and the interface rows that it changed) by a reader who had
+no part in it, with the RTL patches and a release 1.0 layout at hand. Every fix is part of the Hornet-PZU
 specification, and each row names the test or run that must show that it holds. Run
 results are recorded in runs/.
 
@@ -222,3 +224,63 @@ results are recorded in runs/.
      - low
      - op_shamt is read only by NARROW_FXP.
      - Final bench run fxp_mixed, with random op_shamt on kinds 0 to 4 and the base results expected.
+   * - C1
+     - The interface's section Legality still said that every illegal operation loads FAULT, so a reader of that section alone expects the last fault.
+     - high
+     - It loads FAULT when the rule of section Registers lets it.
+     - Change levels' bench run fault: two illegal operations on consecutive edges, then a third, and FAULT keeps the first.
+   * - C2
+     - The rule "loads only if VALID is 0 before its event edge" contradicted the row for a clear at the event edge, where the RTL loads whatever VALID was.
+     - high
+     - The rule names both cases: VALID 0 before the event edge, or a write of 1 to STATUS.ILLEGAL acting at that edge.
+     - Run fault: the clear against an illegal operation's event edge at W - 2 to W + 2 (W the edge at which the write acts), with VALID 1 and with VALID 0 before, each edge checked by the bench.
+   * - C3
+     - "FAULT holds the earlier one" is false when VALID was already 1, and "an operation whose event edge is later loads FAULT" holds only for the first such operation.
+     - medium
+     - Both rows are worded for those cases.
+     - Run fault: a third illegal operation with VALID at 1, and two operations after a clear.
+   * - C4
+     - The specification's race bullet said VALID "stays 1" (it was 0 in one case) and that a write meeting a core reset answers SLVERR, which the interface gives as OKAY for a reset beginning at edge A or one core cycle later.
+     - medium
+     - VALID is 1 after the edge, and the write answers as section Core-domain registers during a core reset gives.
+     - Run fault: the clear against a minimum-length core reset whose pin is first sampled low from A - 6 to A + 1, with the response, FAULT after the reset and the first two illegal operations after it checked.
+   * - C5
+     - For a reset whose P + 1 is the core edge after A, the write acts and the reset clears FAULT one edge later, not "at the edge at which the write acts"; "begins" and "in a core cycle in reset" were loose.
+     - low
+     - The row is worded in terms of P + 1 and of the core cycle that ends at edge A, and says that FAULT is 0 when the reset ends and that reads in between answer SLVERR.
+     - Run fault, as for C4.
+   * - C6
+     - No row covered a FAULT read meeting a STATUS write, and none an AXI reset that cuts a clear.
+     - medium
+     - Rows for both: a read at R sees the clear of a write with A <= R unless an event falls between, and a write with A at or before P of an AXI reset clears VALID with ILLEGAL.
+     - Run regs, whose W1C race now reads FAULT after each race, and run reset_min, which reads FAULT in all 36 reset phases.
+   * - C7
+     - An illegal operation between a FAULT read and the clear leaves no trace in any register, where release 1.0 kept it in FAULT, and software had no sequence to follow.
+     - medium
+     - The specification gives the read-and-clear sequence and states the window, and the integration notes repeat it.
+     - Run fault: an illegal operation at W - 1 and W - 2 before the clear, after which VALID and ILLEGAL read 0.
+   * - C8
+     - A disabled operation loads FAULT, but only a clear of ILLEGAL re-arms it, so a driver that clears DISABLED alone keeps the first disabled operation for good.
+     - low
+     - Kept as asked for, since re-arming on bit 1 too is a further change; the trap is stated in the specification and the integration notes.
+     - Run fault: a disabled operation first, a DISABLED-only clear, then an illegal operation that leaves FAULT as it stands.
+   * - C9
+     - Moving FAULT.VALID to the net at its gate's input puts it one buffer above the clock leaves: an estimate without wires gave -0.4 ps of hold at FF on its scan hop to fault_record[2].
+     - high
+     - FAULT.VALID takes the free leaf of STATUS.ILLEGAL. On the routed change the hop keeps 34.5 ps (base) and the worst path from the flop 33.2 ps (final) at FF.
+     - ``make change-paths`` and the sign-off's hold at FF in both modes on both change levels (run r24).
+   * - C10
+     - The plan had no gate table, the clear is no net of either netlist, and the register block has no spare cluster within 15 um.
+     - medium
+     - The specification lists the gates, the clusters used and the longest nets of each revision, and the distances from each unit to its nearest cluster.
+     - The change's report (``eco/report.txt``) and equivalence of the changed layout with the changed RTL (run r24).
+   * - C11
+     - "Not in reset" for REVISION bit 8 could be read as the core reset, which the synthesized read decode merges in, and would make REVISION read 0x001 in a core reset.
+     - medium
+     - The term uses the AXI reset alone, and a core reset has no effect on it.
+     - Run reset_core reads REVISION 0x101 (0x102) during a core reset; equivalence of the change with the RTL.
+   * - C12
+     - The whole REVISION word changes from 1 or 2 to 0x101 or 0x102, so software that compares the word does not recognise the changed block, and the integration notes did not mention the FAULT change.
+     - low
+     - The integration notes say to compare bits 7:0 alone and describe the FAULT change.
+     - Runs regs and fault read REVISION at 0x000 and 0x003.

@@ -195,6 +195,23 @@ tree uses the same buffer kinds as the base revision's, and the stage's clock ga
 two buffers higher than the base revision's landing gates (run r17).
 
 
+Metal-only change 1
+===================
+
+Release 1.1 replaces each revision of release 1.0 with its metal-only change 1 (levels
+``eco1`` and ``final_eco1``). The base layers, outline, pins, port budgets and scan
+chains are those of release 1.0, so the abstract LEF and the pin positions do not change,
+and the GDS differs in the metal and via layers alone. Take the new GDS, netlist, SPEF
+and timing models from ``make views``. Software sees two changes:
+
+* REVISION bits 7:0 give the revision (1 base, 2 final) and bits 15:8 the metal level
+  (0 in release 1.0, 1 after this change), so the word reads 0x101 or 0x102. Compare
+  bits 7:0 alone to find the revision.
+* From metal level 1, FAULT keeps the first illegal operation, and a write of 1 to
+  STATUS.ILLEGAL re-arms it (Hornet-PZU interface, section Registers). Clearing
+  STATUS.DISABLED alone does not re-arm it.
+
+
 Estimates and open items
 ========================
 

@@ -618,12 +618,16 @@ Meeting requests
        operation's event edge lies between the core edge at which the write acts and
        the core edge at which the read samples. A read with R < A shows VALID as it was.
    * - STATUS write of 1 to ILLEGAL and a core reset
-     - In a core cycle in which the core domain is in reset, the write answers SLVERR and
-       has no effect (section AXI4-Lite behaviour), and the reset clears FAULT. A reset
-       whose edge P + 1 (section Resets) is edge A of the write, or the core edge after
-       it, lets the write answer OKAY. The write's clear and the reset then meet at that
-       core edge or the next one, and FAULT is 0 when the reset ends. A read in between
-       answers SLVERR. After the reset the first illegal operation loads FAULT.
+     - When the core domain is in reset in the core cycle that ends at edge A, the write
+       answers SLVERR and has no effect (section AXI4-Lite behaviour), and the reset
+       clears FAULT. A reset whose edge P + 1 (section Resets) is edge A of the write, or
+       the core edge after it, lets the write answer OKAY. The write's clear and the reset
+       then meet at that core edge or the next one, and FAULT is 0 when the reset ends.
+       A read in between answers SLVERR. After the reset the first illegal operation
+       loads FAULT.
+   * - STATUS write of 1 to ILLEGAL and an AXI reset
+     - A write whose edge A is at or before P of the AXI reset (section Resets) acts at
+       the core edge one core cycle after A, and clears FAULT.VALID with STATUS.ILLEGAL.
    * - Access to a core-domain register during a core reset
      - SLVERR, read data 0, no effect (section AXI4-Lite behaviour).
    * - Core reset that begins at edge A of a core-domain write, or one core cycle later

@@ -1004,10 +1004,11 @@ write of 1 to STATUS.ILLEGAL at this edge, and ``rst`` the core domain's reset:
 * next VALID = not rst and (load or (VALID and not clr)), which equals
   not rst and (ev or (VALID and not clr)).
 * REVISION bit 8 of the read data is 1 where the read is mapped, the AXI domain is not
-  in reset, and the read takes index 0. The register holding ``axi_rdata[8]`` takes the OR of its old input and that
+  in reset, and the read takes index 0. A core reset has no effect on it. The register holding ``axi_rdata[8]`` takes the OR of its old input and that
   term.
 
-The record's fields, the STATUS bits and the read path stay as they were. No state is
+The FAULT record's fields, the STATUS bits and the read path of every bit but REVISION
+bit 8 stay as they were. No state is
 added, so no spare flop is used, and the scan chains keep their order: FAULT.VALID
 stays in its chain.
 
