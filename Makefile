@@ -616,6 +616,12 @@ layout-figures: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 	grep -q "^clock_report: fast, macro branch ahead" $(FIGURES)/timing.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DIR=$(FIGURES) IMAGE_DEF=$(FINAL)/pzu.def QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/final_image.tcl > $(FIGURES)/image.log 2>&1 || (tail -20 $(FIGURES)/image.log; false)
+ifneq ($(ECO_LEVEL),)
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(FINAL)/pzu.def IMAGE_NET_PATTERN='eco1_*' IMAGE_FILE=$(FIGURES)/change.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/change_image.tcl > $(FIGURES)/change_image.log 2>&1 \
+	    || (tail -20 $(FIGURES)/change_image.log; false)
+	grep "^change_image" $(FIGURES)/change_image.log
+endif
 
 # Paths through a metal-only change: each net it connects and each pin it moves, setup at the slow corner and hold
 # at the fast one, in both modes, one session each. A negative slack fails.
