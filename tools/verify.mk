@@ -128,6 +128,47 @@ define equiv_check
 	    echo "equiv: synthesized netlist $$synthesized, $(2) $$layout"; test "$$synthesized$$layout" = provedproved
 endef
 
+# A metal-only change keeps its parent's synthesis in all but the changed cones, so neither the RTL nor the inner
+# stages of the changed RTL guide the checker through it (600 s without a verdict, run r24). The change's layout
+# netlist is compared with the changed RTL's synthesized netlist instead, and that netlist with the RTL, which
+# together give the layout against the RTL.
+DROP_SCAN_OUT_SYNTH = sed -e 's/^    scan_in, scan_out);$$/    scan_in);/' -e 's/^  output \[15:0\] scan_out;$$/  wire [15:0] scan_out;/'
+
+define equiv_change_check
+	$(call equivalence,$(1),$(VERIFY)/equiv_synth,tools/eqcheck/netlist.yaml,,cat)
+	rm -rf $(VERIFY)/equiv_change && mkdir -p $(VERIFY)/equiv_change/in
+	$(DROP_SCAN_OUT_SYNTH) $(1) > $(VERIFY)/equiv_change/in/ref.v
+	! grep -q "output .* scan_out;" $(VERIFY)/equiv_change/in/ref.v
+	cp $(VERIFY)/equiv_synth/in/ref.v.boxes $(VERIFY)/equiv_change/in/ref.v.boxes
+	$(DROP_SCAN_OUT) $(2) > $(VERIFY)/equiv_change/in/net.v
+	sed 's#@LIBERTY@#$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))#' tools/eqcheck/change.yaml \
+	    > $(VERIFY)/equiv_change/job.yaml
+	cd $$(realpath $(VERIFY)/equiv_change) && start=$$(date +%s) && { eqcheck --config job.yaml; echo $$? > status; } 2>&1 \
+	    | tee eqcheck.out | grep -v "^\[" || true; \
+	    echo "equivalence: $(2) against $(1), exit $$(cat status), $$(( $$(date +%s) - start )) s" | tee -a eqcheck.out
+	grep -h "Verdict" $(VERIFY)/equiv_change/eqcheck.out | cut -c1-400
+	synthesized=proved; layout=proved; \
+	    $(call equivalence_passed,$(VERIFY)/equiv_synth) || synthesized="not proved"; \
+	    $(call equivalence_passed,$(VERIFY)/equiv_change) || layout="not proved"; \
+	    echo "equiv: synthesized netlist $$synthesized against the RTL, $(2) $$layout against it"; \
+	    test "$$synthesized$$layout" = provedproved
+endef
+
+# Turn the inverter that drives FAULT.VALID's new input in a copy of the change's layout netlist into a buffer.
+define equiv_change_selftest
+	mkdir -p $(VERIFY)/equiv_change_selftest_netlist
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    cells = re.findall(r'INVx[12]_ASAP7_75t_L (\S+) \(\.A\([^)]*\)\s*,\s*\.Y\(eco1_valid_next\)\)', text); \
+	    assert len(cells) == 1, cells; \
+	    open(sys.argv[2], 'w').write(re.sub(r'INVx([12])_ASAP7_75t_L ' + re.escape(cells[0]) + ' ', \
+	    r'BUFx2_ASAP7_75t_L ' + cells[0].replace(chr(92), chr(92) * 2) + ' ', text))" \
+	    $(2) $(VERIFY)/equiv_change_selftest_netlist/pzu.v
+	! cmp -s $(2) $(VERIFY)/equiv_change_selftest_netlist/pzu.v
+	$(call equiv_change_check,$(1),$(VERIFY)/equiv_change_selftest_netlist/pzu.v) && exit 1 || true
+	! $(call equivalence_passed,$(VERIFY)/equiv_change)
+	@echo "equiv-change-selftest: the change's netlist with its FAULT.VALID inverter made a buffer was not proved"
+endef
+
 # Turn the first AND2 of a copy of the synthesized netlist into an OR2.
 define equiv_selftest
 	mkdir -p $(VERIFY)/equiv_selftest_netlist
