@@ -436,7 +436,7 @@ check-floorplan: $(PLACE)/pzu.def $(CHECK_DEF)
 	$(FLOORPLAN_CHECK) --def $(PLACE)/pzu.def --config flow/config.mk $(CHAIN_CHECK)
 
 check-spares: $(CHECK_DEF)
-	$(SPARES_CHECK) --def $(CHECK_DEF)
+	$(call pending_check,$(SPARES_CHECK) --def $(CHECK_DEF),$(SIGNOFF_NAME)-spares)
 
 # Each check must fail on a doctored copy of its input.
 check-floorplan-selftest: $(PLACE)/pzu.def $(CTS)/pzu.def
@@ -509,13 +509,18 @@ xcheck-selftest:
 	$(call xcheck_selftest)
 
 equiv: $(NETLIST) $(LAYOUT_NETLIST) $(VERIFY)/stages/pzu.v
-	$(call equiv_check,$(NETLIST),$(LAYOUT_NETLIST))
+	$(if $(ECO_LEVEL),$(call equiv_change_check,$(NETLIST),$(LAYOUT_NETLIST)),$(call equiv_check,$(NETLIST),$(LAYOUT_NETLIST)))
 
 equiv-synth: $(NETLIST) $(VERIFY)/stages/pzu.v
 	$(call equiv_synth_check,$(NETLIST))
 
 equiv-selftest: $(NETLIST) $(VERIFY)/stages/pzu.v
 	$(call equiv_selftest,$(NETLIST))
+
+.PHONY: equiv-change-selftest
+
+equiv-change-selftest: $(NETLIST) $(LAYOUT_NETLIST)
+	$(call equiv_change_selftest,$(NETLIST),$(LAYOUT_NETLIST))
 
 # Continuous integration runs these in order and stops at the first failure. The sign-off judges the bench, its
 # mutants and coverage, and the constraints and taps of the placed design.
@@ -536,7 +541,7 @@ CI_FINAL_STEPS := ci-early checks equiv-synth
 
 # The change levels' lock, design and bench, each on its patched copy, then the base revision's change on the
 # database that CI routes, with the paths through it, the checks, equivalence and the scan shift.
-CI_ECO_STEPS := final change-paths checks equiv scan-sim
+CI_ECO_STEPS := final change-paths checks equiv equiv-change-selftest scan-sim
 
 ci-signoff-eco:
 	for level in $(ECO_LEVELS); do $(MAKE) --no-print-directory REVISION=$$level \
