@@ -268,12 +268,12 @@ results are recorded in runs/.
      - Moving FAULT.VALID to the net at its gate's input puts it one buffer above the clock leaves: an estimate without wires gave -0.4 ps of hold at FF on its scan hop to fault_record[2].
      - high
      - FAULT.VALID takes the free leaf of STATUS.ILLEGAL. On the routed change the hop keeps 34.5 ps (base) and the worst path from the flop 33.2 ps (final) at FF.
-     - ``make change-paths`` and the sign-off's hold at FF in both modes on both change levels (run r24).
+     - ``make change-paths`` and the sign-off's hold at FF in both modes on both change levels (run r25).
    * - C10
      - The plan had no gate table, the clear is no net of either netlist, and the register block has no spare cluster within 15 um.
      - medium
      - The specification lists the gates, the clusters used and the longest nets of each revision, and the distances from each unit to its nearest cluster.
-     - The change's report (``eco/report.txt``) and equivalence of the changed layout with the changed RTL (run r24).
+     - The change's report (``eco/report.txt``) and equivalence of the changed layout with the changed RTL (run r25).
    * - C11
      - "Not in reset" for REVISION bit 8 could be read as the core reset, which the synthesized read decode merges in, and would make REVISION read 0x001 in a core reset.
      - medium

@@ -1085,7 +1085,7 @@ left without a load and stay in place.
 Reach of the spares
 -------------------
 
-.. list-table:: Spares used by the change (run r24)
+.. list-table:: Spares used by the change (runs r24 and r25)
    :header-rows: 1
    :widths: 18 30 20 32
 
@@ -1106,6 +1106,12 @@ Every gate came within 40 um of the nets it joins, and the longest new net ran 4
 M4 to M7. A cluster holds two inverters, so a group of gates that needs three takes one
 from the next cluster, and its nets cross between the two (``eco1_load`` and
 ``eco1_load_n`` in the final revision, 45 um each).
+
+The spare check on the routed layout of the change found that legalization after the
+clock tree had spread cluster gather control 01 of the final revision's release 1.0
+layout to 17.5 um, against the 10 um of section Spare cells (run r24). A later spare plan
+should hold the clusters with placement blockages or fixed places through the tree
+stage.
 
 For a later spare plan, the distance from each cell of a unit to its nearest cluster
 (release 1.0 layouts, medians) is 19 to 20 um in the register block and the AXI slave,

@@ -6,7 +6,7 @@ Each row is a run that decided something. Times are in ps at the slow corner wit
 and the specification's uncertainty; before the clock tree, clocks are ideal. Area is
 the standard-cell area after the scan swap, and after routing the placed standard-cell
 area that the sign-off reports. ``signoff.csv`` holds the figures of the last
-``make signoff``, written by the sign-off command's ``--record`` (run r23, both revisions; the same figures as run r19). In the records'
+``make signoff``, written by the sign-off command's ``--record`` (run r25, both change levels of release 1.1; the release 1.0 revisions' figures of run r23 are in that run's record). In the records'
 excerpts, make's step lines use the present target names (the equivalence step is
 ``equiv``).
 
@@ -253,3 +253,24 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 0
      - 13,230 base, 13,744 final
      - r23_release.rst
+   * - r24
+     - 0d1dd78
+     - make signoff of metal-only change 1: both levels SIGNOFF PASS; own equivalence without a verdict, routed spare check missed; stopped
+     - +17.3 eco1, +21.1 final_eco1
+     - 0
+     - +9.2 eco1, +2.3 final_eco1, at FF
+     - n/a
+     - 0
+     - 13,230 eco1, 13,744 final_eco1
+     - r25_release_1_1.rst
+   * - r25
+     - ea16d99
+     - make signoff: both change levels SIGNOFF PASS, every own check passed or listed; release 1.1
+     - +17.3 eco1, +21.1 final_eco1
+     - 0
+     - +9.2 eco1, +2.3 final_eco1, at FF
+     - n/a
+     - 0
+     - 13,230 eco1, 13,744 final_eco1
+     - r25_release_1_1.rst
+

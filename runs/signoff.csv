@@ -17,6 +17,24 @@ pzu,setup_slack_ns,0.017293
 pzu,synth_cells,63557
 pzu,timed_endpoints,74146
 pzu,wire_length_um,1.25603e+06
+pzu_eco1,bench_first_beat_cycles,10
+pzu_eco1,bench_lanes,16
+pzu_eco1,bench_narrow_cycles,64
+pzu_eco1,cell_area_um2,13229.6
+pzu_eco1,core_area_um2,28610.8
+pzu_eco1,die_area_um2,30184.2
+pzu_eco1,excepted_endpoints,8
+pzu_eco1,exceptions,6
+pzu_eco1,hold_slack_ns,0.009173
+pzu_eco1,max_delays_ns,0.741
+pzu_eco1,narrow_cycles_at_16_lanes,64
+pzu_eco1,outline_aspect,2
+pzu_eco1,period_ns,0.741
+pzu_eco1,power_mw,344.179
+pzu_eco1,setup_slack_ns,0.017257
+pzu_eco1,synth_cells,63967
+pzu_eco1,timed_endpoints,74146
+pzu_eco1,wire_length_um,1.25638e+06
 pzu_final,bench_first_beat_cycles,11
 pzu_final,bench_lanes,16
 pzu_final,bench_narrow_cycles,64
@@ -35,3 +53,21 @@ pzu_final,setup_slack_ns,0.021647
 pzu_final,synth_cells,91047
 pzu_final,timed_endpoints,80678
 pzu_final,wire_length_um,1.36015e+06
+pzu_final_eco1,bench_first_beat_cycles,11
+pzu_final_eco1,bench_lanes,16
+pzu_final_eco1,bench_narrow_cycles,64
+pzu_final_eco1,cell_area_um2,13743.7
+pzu_final_eco1,core_area_um2,28610.8
+pzu_final_eco1,die_area_um2,30184.2
+pzu_final_eco1,excepted_endpoints,8
+pzu_final_eco1,exceptions,6
+pzu_final_eco1,hold_slack_ns,0.002291
+pzu_final_eco1,max_delays_ns,0.741
+pzu_final_eco1,narrow_cycles_at_16_lanes,64
+pzu_final_eco1,outline_aspect,2
+pzu_final_eco1,period_ns,0.741
+pzu_final_eco1,power_mw,343.834
+pzu_final_eco1,setup_slack_ns,0.021128
+pzu_final_eco1,synth_cells,90937
+pzu_final_eco1,timed_endpoints,80678
+pzu_final_eco1,wire_length_um,1.36069e+06
