@@ -200,8 +200,9 @@ Metal-only change 1
 
 Release 1.1 replaces each revision of release 1.0 with its metal-only change 1 (levels
 ``eco1`` and ``final_eco1``). The base layers, outline, pins, port budgets and scan
-chains are those of release 1.0, so the abstract LEF and the pin positions do not change,
-and the GDS differs in the metal and via layers alone. Take the new GDS, netlist, SPEF
+chains are those of release 1.0, so the abstract LEF keeps its size and pins, and only its
+routing obstructions follow the change's new wires. The GDS differs in the metal and via
+layers alone. Take the new GDS, netlist, SPEF
 and timing models from ``make views``. Software sees two changes:
 
 * REVISION bits 7:0 give the revision (1 base, 2 final) and bits 15:8 the metal level
