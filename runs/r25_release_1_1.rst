@@ -1,6 +1,6 @@
-==========================================================================================
+===============================================================================================
 r24 and r25: metal-only change 1 on both revisions, make signoff at commit ea16d99, release 1.1
-==========================================================================================
+===============================================================================================
 
 Metal-only change 1 (specification, section Metal-only change 1) makes FAULT keep the
 first illegal operation, lets a write of 1 to STATUS.ILLEGAL re-arm it, and gives the
@@ -17,8 +17,8 @@ PASS for both change levels. This run makes release 1.1.
 
 The picture shows the final revision's change alone over the cells of the register block
 and the tops of two macro columns: the new nets of the fourteen spare gates, from the
-clusters gather control 03 (upper left), channel B 17 (right) and channel A 18 (left,
-beside the macro), one of them across the macro column to ``axi_rdata[8]``.
+clusters gather control 03 (upper left), channel B 17 (lower right) and channel A 18
+(lower left, beside a macro), and the nets between the clusters crossing a macro column.
 
 Runs
 ====
