@@ -284,7 +284,8 @@ neighbouring nets of the final revision again and moved the mean clock arrival o
 AXI registers by 0.2 ps; which of these moved the input path was not traced. The base
 level's worst paths are those of release 1.0 within 0.1 ps. The sign-off's 30 mutants of
 each level fell outside the changed register block, so the changed logic rests on the
-fault run, equivalence and gate-level simulation; six edited copies of the changed
+fault run, equivalence and the sign-off's gate-level simulation of the changed RTL's
+synthesized netlist; six edited copies of the changed
 register block (no clear term, no disabled event, VALID never cleared, no reset on the
 record's gate, the clear taken from bit 1, the release 1.0 load) each failed the fault
 run in a scratch simulation that is not one of the project's checks.
