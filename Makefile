@@ -6,14 +6,18 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # The base revision builds from the checkout. The final revision builds from a copy of the RTL, model and bench
 # with the patches of eco/final applied, in the outline, pins, macros and grid of the base revision's floorplan.
 # Each metal-only change level (eco1 on the base revision, final_eco1 on the final one) patches its parent's sources
-# again and is laid out by a metal-only change to its parent's routed database.
+# again and is laid out by a metal-only change to its parent's routed database. The power-recovery revision
+# (final_lp) patches the final revision's sources with change 1 once more, and is laid out on new base layers from
+# the base revision's floorplan as the final revision is.
 REVISION ?= base
 ECO_LEVELS := eco1 final_eco1
-PARENT := $(patsubst %_eco1,%,$(patsubst eco1,base_eco1,$(REVISION)))
+PARENT := $(patsubst final_lp,final,$(patsubst %_eco1,%,$(patsubst eco1,base_eco1,$(REVISION))))
+# the revisions with base layers of their own on the base revision's floorplan
+FROM_BASE_FLOORPLAN := $(filter final final_lp,$(REVISION))
 ifeq ($(PARENT),final)
 BUILD := build/pzu_$(REVISION)
 SOURCE := $(BUILD)/src
-FLOW_CONFIG := flow/config_final.mk
+FLOW_CONFIG := flow/config_$(if $(filter final_lp,$(REVISION)),final_lp,final).mk
 SIGNOFF_NAME := pzu_$(REVISION)
 UTILIZATION_TARGET := --target 58.0 --tolerance 3.0 --placed-max 63.0
 # The floorplan check leaves the final revision's placed utilization to the utilization check and its own target.
@@ -29,7 +33,7 @@ UTILIZATION_TARGET :=
 PLACED_RANGE :=
 CHAIN_LIMIT :=
 else
-$(error REVISION is base, final, eco1 or final_eco1, not $(REVISION))
+$(error REVISION is base, final, eco1, final_eco1 or final_lp, not $(REVISION))
 endif
 ECO_LEVEL := $(filter $(ECO_LEVELS),$(REVISION))
 RTL_DIR := $(SOURCE)/rtl
@@ -97,7 +101,8 @@ FORCE:
 # copy's own list of files is read once it is written.
 ifneq ($(SOURCE),.)
 ECO_PATCHES := $(if $(filter final,$(PARENT)),$(sort $(wildcard eco/final/*.patch))) \
-    $(if $(ECO_LEVEL),$(sort $(wildcard eco/eco1/$(PARENT)/*.patch)))
+    $(if $(ECO_LEVEL),$(sort $(wildcard eco/eco1/$(PARENT)/*.patch))) \
+    $(if $(filter final_lp,$(REVISION)),$(sort $(wildcard eco/eco1/final/*.patch)) $(sort $(wildcard eco/final_lp/*.patch)))
 BASE_SOURCES := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/*.svh tests/*/*) design.json
 
 $(eval $(call content_stamp,source,$(BASE_SOURCES) $(ECO_PATCHES) scripts/patched_design.py))
@@ -161,10 +166,10 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # The final revision takes the die, rows, tracks, macro places, pin shapes and power grid from the base revision's
 # floorplan database, written as DEF without the base revision's cells and nets.
-ifeq ($(REVISION),final)
+ifneq ($(FROM_BASE_FLOORPLAN),)
 BASE_RESULTS := build/pzu/flow/results/asap7/pzu/base
 BASE_FLOORPLAN := $(BUILD)/base_floorplan
-FLOORPLAN_SCRIPTS := flow/config_final.mk flow/floorplan_from_base.tcl flow/grid_from_base.tcl \
+FLOORPLAN_SCRIPTS := $(sort flow/config_final.mk $(FLOW_CONFIG)) flow/floorplan_from_base.tcl flow/grid_from_base.tcl \
     $(BASE_FLOORPLAN)/floorplan.def $(BASE_FLOORPLAN)/grid.def
 FLOW += BASE_FLOORPLAN_DEF=$(CURDIR)/$(BASE_FLOORPLAN)/floorplan.def BASE_GRID_DEF=$(CURDIR)/$(BASE_FLOORPLAN)/grid.def
 
@@ -254,7 +259,7 @@ $(ROUTE)/pzu.def: $(CTS)/pzu.def $(STAMPS)/route
 ECO_HOLD_MARGIN := 3
 # The final revision's port registers hang on gates at several depths, and after routing some missed hold at the
 # slow corner by up to 5.4 ps (run r19), so its ECO runs at the slow corner first.
-ifeq ($(REVISION),final)
+ifneq ($(FROM_BASE_FLOORPLAN),)
 ECO_CORNERS := slow fast
 else
 ECO_CORNERS := fast
@@ -384,7 +389,7 @@ check-flow-selftest: $(FINAL_VIEWS)
 	    "and a stale pending row"
 
 # project checks on the placed design; the final revision's floorplan must also match the base revision's
-ifeq ($(REVISION),final)
+ifneq ($(FROM_BASE_FLOORPLAN),)
 checks: check-vt check-utilization check-floorplan check-spares check-base-floorplan
 else
 checks: check-vt check-utilization check-floorplan check-spares
@@ -395,7 +400,7 @@ endif
 $(BUILD)/floorplan/pzu.def: $(RESULTS)/2_floorplan.odb
 	$(call stage_def,$(BUILD)/floorplan,$(RESULTS)/2_floorplan.odb)
 
-ifeq ($(REVISION),final)
+ifneq ($(FROM_BASE_FLOORPLAN),)
 build/pzu/floorplan/pzu.def: $(BASE_RESULTS)/2_floorplan.odb
 	$(call stage_def,build/pzu/floorplan,$(BASE_RESULTS)/2_floorplan.odb)
 endif

@@ -22,28 +22,47 @@ proc buffer_pins {iterms cell name} {
     return [$buffer findITerm A]
 }
 
-# Hang the macros' clock pins back on clk, by macro and by pair of stack rows in each channel.
+# Hang the macros' clock sinks back on clk, by macro and by pair of stack rows in each channel. A sink is the macro
+# clock pin itself, or the clock pin of the gate that drives it, which the detach step took off clk.
 set rows [dict create]
+set gated 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     regexp {u_channel_([ab])\W.*?\[(\d+)\\?\]} [$inst getName] -> channel bank
     set pins {}
     foreach pin {wclk rclk} {
         set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set iterm [[$other getInst] findITerm CLK]
+                    incr gated
+                }
+            }
+        }
         $iterm connect $clock_net
         lappend pins $iterm
     }
     dict lappend rows "$channel [expr {$bank % 8 / 2}]" $pins
 }
+if {$gated && $gated != 64} {
+    error "macro_clock_branch: $gated of 64 macro clock pins are behind gates"
+}
 
 # Build the branch from the leaves up: a buffer at each macro, since its clock pins take 25 fF each, one for each
-# pair of stack rows, one in the middle of each channel, and one just below the clk pin. Its cells are held, so
-# that repair keeps the branch ahead of the register tree.
+# pair of stack rows, one in the middle of each channel, and one just below the clk pin. Where gates drive the
+# macro pins, each gate is the strong leaf and its clock pin takes 6 fF, so the pair-of-rows buffer drives the
+# eight gates of its four macros. The branch's cells are held, so that repair keeps it ahead of the register tree.
 set ::macro_clock_cells {}
 set middles [dict create]
 dict for {key macros} $rows {
     lassign $key channel pair
-    set leaves [lmap pins $macros {buffer_pins $pins BUFx12f_ASAP7_75t_L macro_clock_leaf}]
+    if {$gated} {
+        set leaves [concat {*}$macros]
+    } else {
+        set leaves [lmap pins $macros {buffer_pins $pins BUFx12f_ASAP7_75t_L macro_clock_leaf}]
+    }
     dict lappend middles $channel [buffer_pins $leaves BUFx16f_ASAP7_75t_L macro_clock_rows]
 }
 set root_loads {}
@@ -60,4 +79,18 @@ foreach buffer $::macro_clock_cells {
     set_dont_touch [sta::db_to_sta_inst $buffer]
     set_dont_touch [sta::db_to_sta_net [[$buffer findITerm Y] getNet]]
 }
-puts "macro_clock_branch: [llength $::macro_clock_cells] buffers in four levels for 64 macro clock pins"
+# Hold the gates and their nets to the macros too, so that repair neither resizes a gate nor buffers its macro pin.
+if {$gated} {
+    dict for {key macros} $rows {
+        foreach iterm [concat {*}$macros] {
+            set gate [$iterm getInst]
+            set_dont_touch [sta::db_to_sta_inst $gate]
+            set_dont_touch [sta::db_to_sta_net [[$gate findITerm GCLK] getNet]]
+        }
+    }
+}
+if {$gated} {
+    puts "macro_clock_branch: [llength $::macro_clock_cells] buffers in three levels for 64 macro clock gates"
+} else {
+    puts "macro_clock_branch: [llength $::macro_clock_cells] buffers in four levels for 64 macro clock pins"
+}

@@ -1,0 +1,81 @@
+# Hornet-PZU sign-off, power-recovery revision of the final revision
+
+include = "signoff/pzu_final_lp.limits.toml"
+# the patched copy of the RTL, model and bench, written by make
+design = "build/pzu_final_lp/src/design.json"
+patience = 3
+
+# clk and axi_clk come from one source, 2:1, rising edges aligned
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/pzu_final_lp/synth/pzu.v"
+def = "build/pzu_final_lp/final/pzu.def"
+gds = "build/pzu_final_lp/final/pzu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# outline frozen at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 122.84
+max = 122.86
+
+[[goal]]
+figure = "die_height_um"
+min = 245.69
+max = 245.71
+
+# staging-buffer bank: the kit's model has other ports than its LEF
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# scan chains are stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; scan_out is tied low in the RTL"
+
+# AXI4-Lite fields that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+         "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "every writable field lies in bits 7 to 0, so the upper data bytes and their strobes are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, whose low bit is 0"
+
+# resets are asynchronous at the pins and reach only their two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
+
+# New base layers on the base revision's floorplan, with the ports, pins, pin order and outline of the final
+# revision's release 1.0 layout.
+[frozen]
+start = "build/pzu_final/final/pzu.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the power-recovery revision is laid out again in the final revision's outline and pins, as the specification's section Power-recovery revision requires"
+
+# the worst first beat that the specification plans for the final revision
+[[goal]]
+figure = "bench_first_beat_cycles"
+max = 11
