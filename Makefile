@@ -204,7 +204,8 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 place: $(PLACE)/pzu.def
 
 $(eval $(call content_stamp,place,flow/scan_stitch.tcl flow/netlist_walk.tcl flow/release_regions.tcl \
-    flow/spare_cells.tcl flow/place_report.tcl flow/global_route_reserve.tcl flow/place_image.tcl))
+    flow/spare_cells.tcl flow/place_report.tcl flow/global_route_reserve.tcl flow/place_image.tcl \
+    $(if $(filter final_lp,$(REVISION)),flow/macro_gate_place.tcl)))
 
 $(PLACE)/pzu.def: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(FLOW) clean_place
@@ -337,6 +338,8 @@ GATE_SESSIONS := slow-func slow-shift fast-func fast-shift
 # A change level's routing is judged by the change's own detailed route.
 GATE_DRC_REPORT := $(if $(ECO_LEVEL),$(RESULTS)/eco_drc.rpt,$(FLOW_REPORTS)/5_route_drc.rpt)
 GATE_ROUTE_LOG := $(if $(ECO_LEVEL),$(ECO_DIR)/eco.log,$(FLOW_LOGS)/5_2_route.log)
+# The power-recovery revision's macro clock pins must each hang on a gate of their own.
+GATE_MACRO_CLOCKS := $(if $(filter final_lp,$(REVISION)),gated,free)
 
 define flow_gate
 	rm -rf $(1) && mkdir -p $(1)
@@ -344,7 +347,8 @@ define flow_gate
 	    PLATFORM_DIR=$(PLATFORM_DIR) GATE_DIR=$(1) GATE_DB=$(2) GATE_SDC=$(3)/$$mode.sdc GATE_CORNER=$$corner \
 	    GATE_MODE=$$mode GATE_LAYOUT=$$(test $$session = slow-func && echo 1 || echo 0) \
 	    GATE_SPEF=$(FINAL)/pzu_$$corner.spef ROUTE_DRC_REPORT=$(GATE_DRC_REPORT) \
-	    ROUTE_LOG=$(GATE_ROUTE_LOG) $(CHECK_SHELL) flow/flow_gate.tcl > $(1)/$$session.log 2>&1; \
+	    ROUTE_LOG=$(GATE_ROUTE_LOG) GATE_MACRO_CLOCKS=$(GATE_MACRO_CLOCKS) $(CHECK_SHELL) flow/flow_gate.tcl \
+	    > $(1)/$$session.log 2>&1; \
 	    status=$$?; grep -h "^flow gate: " $(1)/$$session.log; \
 	    echo "flow gate item: session/$$session $$(test $$status = 0 && echo pass || echo fail) exit $$status" \
 	    >> $(1)/$$session.log; done
@@ -364,16 +368,17 @@ check-flow: $(FINAL_VIEWS)
 	$(call gate_passed,$(GATE))
 
 # The gate must fail on a constraint naming a missing port, an output without a delay, a net without wires and a
-# stale pending row, and report a listed failure as pending.
+# stale pending row, and report a listed failure as pending. With gated macro clocks, one macro's write clock pin
+# is also hung on the branch buffer that drives its gate, as a relaxed branch step would.
 check-flow-selftest: $(FINAL_VIEWS)
 	rm -rf $(SELFTEST)/gate_input && mkdir -p $(SELFTEST)/gate_input
 	sed -e 's/get_ports dst_ready]/get_ports dst_readx]/' -e '/get_ports op_ready]/d' constraints/func.sdc \
 	    > $(SELFTEST)/gate_input/func.sdc
 	! cmp -s constraints/func.sdc $(SELFTEST)/gate_input/func.sdc
 	cp constraints/shift.sdc $(SELFTEST)/gate_input/shift.sdc
-	echo "read_db $(RESULTS)/6_final.odb; odb::dbWire_destroy [[[ord::get_db_block] findNet dst_valid] getWire]; \
-	    write_db $(SELFTEST)/gate_input/unwired.odb" > $(SELFTEST)/gate_input/unwire.tcl
-	$(CHECK_SHELL) $(SELFTEST)/gate_input/unwire.tcl > $(SELFTEST)/gate_input/unwire.log 2>&1 \
+	DOCTOR_DB=$(RESULTS)/6_final.odb DOCTOR_OUT=$(SELFTEST)/gate_input/unwired.odb \
+	    DOCTOR_MACRO_CLOCK=$(filter gated,$(GATE_MACRO_CLOCKS)) $(CHECK_SHELL) flow/flow_gate_doctor.tcl \
+	    > $(SELFTEST)/gate_input/unwire.log 2>&1 \
 	    || { tail -20 $(SELFTEST)/gate_input/unwire.log; false; }
 	printf '%s\n' "pzu-flow/sdc/*-func  a doctored constraint" "pzu-flow/routing/drc  a row with nothing to cover" \
 	    > $(SELFTEST)/gate_input/pending
@@ -385,6 +390,7 @@ check-flow-selftest: $(FINAL_VIEWS)
 	grep -q "^flow gate: FAIL     routing/unrouted .*1 of " $(SELFTEST)/gate/summary.txt
 	grep -q "^flow gate: FAIL     pending row pzu-flow/routing/drc " $(SELFTEST)/gate/summary.txt
 	grep -q "dst_readx" $(SELFTEST)/gate/slow-func.log
+	$(if $(filter gated,$(GATE_MACRO_CLOCKS)),grep -q "^flow gate: FAIL     macros/clock_gates 1 of 64 " $(SELFTEST)/gate/summary.txt)
 	@echo "check-flow-selftest: the gate failed on a missing port, an output without a delay, a net without wires" \
 	    "and a stale pending row"
 
@@ -610,7 +616,27 @@ ci-early:
 # columns, and the final stage's hold at the macro inputs, clock arrivals and skew at both corners. Then pictures.
 FIGURES := $(BUILD)/figures
 
-.PHONY: layout-figures
+.PHONY: layout-figures macro-hold-floor-selftest
+
+# The power-recovery revision's macro clock gates lie outside the path that the branch and the bank registers
+# share, so its floor is the macro input hold at the fast corner with derates, and the branch's lead is a figure.
+MACRO_HOLD_FLOOR := $(if $(filter final_lp,$(REVISION)),10)
+
+define macro_hold_floor
+	awk -v floor=$(MACRO_HOLD_FLOOR) '/^stage_report: fast, macro input hold worst / { found = 1; \
+	    print "macro hold floor: worst macro input hold " $$7 " ps at the fast corner, floor " floor " ps"; \
+	    if ($$7 + 0 < floor) low = 1 } /^clock_report: fast, macro branch ahead/ { lead = 1; print } \
+	    END { if (!found || !lead) print "macro hold floor: FAIL, no figure"; else if (low) print "macro hold floor: FAIL"; \
+	    exit !found || !lead || low }' $(1)
+endef
+
+# The floor must fail on a figure below it.
+macro-hold-floor-selftest: $(FIGURES)/timing.txt
+	mkdir -p $(SELFTEST)
+	sed 's/\(^stage_report: fast, macro input hold worst \)[-0-9.]*/\19.9/' $(FIGURES)/timing.txt > $(SELFTEST)/low_hold.txt
+	! cmp -s $(FIGURES)/timing.txt $(SELFTEST)/low_hold.txt
+	! $(call macro_hold_floor,$(SELFTEST)/low_hold.txt)
+	@echo "macro-hold-floor-selftest: the floor failed on a macro input hold of 9.9 ps"
 
 # Run a report into a file and show it, keeping the report's exit status.
 report_to = $(1) > $(2); status=$$?; cat $(2); exit $$status
@@ -624,6 +650,7 @@ layout-figures: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 	cat $(FIGURES)/timing.txt
 	grep -q "^stage_report: fast, macro input hold worst" $(FIGURES)/timing.txt
 	grep -q "^clock_report: fast, macro branch ahead" $(FIGURES)/timing.txt
+	$(if $(MACRO_HOLD_FLOOR),$(call macro_hold_floor,$(FIGURES)/timing.txt))
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DIR=$(FIGURES) IMAGE_DEF=$(FINAL)/pzu.def QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/final_image.tcl > $(FIGURES)/image.log 2>&1 || (tail -20 $(FIGURES)/image.log; false)
 ifneq ($(ECO_LEVEL),)
@@ -671,14 +698,27 @@ worst-paths: $(RESULTS)/6_final.odb
 
 # The whole sign-off from a clean build, then the project's own checks. Every step runs once the layout is built,
 # and the target fails unless each passes and the sign-off's verdict is SIGNOFF PASS.
-SIGNOFF_STEPS := final whole-signoff check-flow checks layout-figures $(if $(ECO_LEVEL),change-paths) equiv scan-sim \
+SIGNOFF_STEPS := final whole-signoff check-flow checks layout-figures $(if $(ECO_LEVEL),change-paths) \
+    $(if $(filter final_lp,$(REVISION)),worst-paths) equiv scan-sim \
     xcheck
 
-.PHONY: signoff signoff-1.0 revision-signoff layouts whole-signoff
+.PHONY: signoff signoff-1.1 signoff-1.0 revision-signoff layouts whole-signoff
 
-# The change levels, which supersede release 1.0: the base floorplan first, since the final revision starts from it,
-# then both release 1.0 layouts side by side, then each level's change, sign-off and checks in turn.
+# Release 2.0: the base revision with change 1 and the power-recovery revision. The base floorplan comes first,
+# since the final revisions start from it, then the two release 1.0 layouts (the parent of eco1, and the start of
+# final_lp's frozen table) and final_lp's layout side by side, then each level's sign-off and checks in turn.
+RELEASE_LEVELS := eco1 final_lp
+
 signoff:
+	@$(MAKE) --no-print-directory REVISION=base floorplan
+	@$(MAKE) --no-print-directory -j3 -k layouts layout-final_lp \
+	    || echo "signoff: a layout failed; its revision stops at its first step"
+	@failed=""; for revision in $(RELEASE_LEVELS); do echo "==== signoff: revision $$revision"; \
+	    $(MAKE) --no-print-directory REVISION=$$revision revision-signoff || failed="$$failed $$revision"; done; \
+	    echo "signoff: revisions failed:$${failed:- none}"; test -z "$$failed"
+
+# Release 1.1: the change levels of both release 1.0 revisions.
+signoff-1.1:
 	@$(MAKE) --no-print-directory REVISION=base floorplan
 	@$(MAKE) --no-print-directory -j2 -k layouts || echo "signoff: a layout failed; its revision stops at its first step"
 	@failed=""; for revision in $(ECO_LEVELS); do echo "==== signoff: revision $$revision"; \
@@ -719,7 +759,7 @@ VIEWS := $(BUILD)/views
 .PHONY: views revision-views
 
 views:
-	for revision in base final $(ECO_LEVELS); do $(MAKE) --no-print-directory REVISION=$$revision revision-views \
+	for revision in base final $(ECO_LEVELS) final_lp; do $(MAKE) --no-print-directory REVISION=$$revision revision-views \
 	    || exit 1; done
 
 revision-views: $(FINAL)/pzu.gds $(FINAL)/report_fast.log

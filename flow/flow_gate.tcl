@@ -121,6 +121,66 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 item macros/overlap [expr {$overlaps ? "fail" : "pass"}] "$overlaps overlapping pairs"
 
+# A revision with gated macro clocks needs every macro clock pin alone on the output of its own gate, within 10 um,
+# with the gate's clock pin on the macro branch. A relaxed branch step would hang the pins on the branch instead.
+if {[info exists ::env(GATE_MACRO_CLOCKS)] && $::env(GATE_MACRO_CLOCKS) eq "gated"} {
+    set ungated 0
+    set gated 0
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set bank [string range [$inst getName] 0 end-[string length u_macro]]
+        foreach {pin gate_name} {wclk u_write_gate.u_cell rclk u_read_gate.u_cell} {
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            set problem ""
+            if {$net eq "NULL"} {
+                set problem "is not connected"
+            } else {
+                set drivers {}
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        lappend drivers $other
+                    }
+                }
+                set loads [expr {[llength [$net getITerms]] - [llength $drivers]}]
+                if {[llength $drivers] != 1 || $loads != 1 || [llength [$net getBTerms]]} {
+                    set problem "is not alone behind one driver"
+                } else {
+                    set gate [[lindex $drivers 0] getInst]
+                    set clock_net [[$gate findITerm CLK] getNet]
+                    if {[$gate getName] ne "$bank$gate_name" || ![string match ICG* [[$gate getMaster] getName]]} {
+                        set problem "is driven by [$gate getName], not by its own gate"
+                    } elseif {$clock_net eq "NULL" || ![string match macro_clock_rows* [$clock_net getName]]} {
+                        set problem "has a gate whose clock pin is not on the macro branch"
+                    } else {
+                        lassign [$iterm getAvgXY] ok pin_x pin_y
+                        lassign [[$gate findITerm GCLK] getAvgXY] ok gate_x gate_y
+                        set distance [ord::dbu_to_microns [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]]
+                        set farthest [expr {max($farthest, $distance)}]
+                        if {$distance > 10.0} {
+                            set problem [format "has its gate %.1f um away" $distance]
+                        }
+                    }
+                }
+            }
+            if {$problem ne ""} {
+                if {$ungated < 20} {
+                    puts "flow gate: macro clock pin [$inst getName]/$pin $problem"
+                }
+                incr ungated
+            } else {
+                incr gated
+            }
+        }
+    }
+    item macros/clock_gates [expr {$ungated || !$gated ? "fail" : "pass"}] \
+        [format "%d of %d macro clock pins not on their own gate, farthest gate %.1f um" $ungated \
+        [expr {$ungated + $gated}] $farthest]
+}
+
 # supply grid
 foreach net {VDD VSS} {
     puts "flow gate: checking the $net grid"

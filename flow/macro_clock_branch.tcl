@@ -79,13 +79,12 @@ foreach buffer $::macro_clock_cells {
     set_dont_touch [sta::db_to_sta_inst $buffer]
     set_dont_touch [sta::db_to_sta_net [[$buffer findITerm Y] getNet]]
 }
-# Hold the gates and their nets to the macros too, so that repair neither resizes a gate nor buffers its macro pin.
+# Hold the gates' nets to the macros too, so that repair never buffers a macro pin. The gates stay free, since the
+# scan enable tree hangs their test pins again, and repair has no other gate cell to give them.
 if {$gated} {
     dict for {key macros} $rows {
         foreach iterm [concat {*}$macros] {
-            set gate [$iterm getInst]
-            set_dont_touch [sta::db_to_sta_inst $gate]
-            set_dont_touch [sta::db_to_sta_net [[$gate findITerm GCLK] getNet]]
+            set_dont_touch [sta::db_to_sta_net [[[$iterm getInst] findITerm GCLK] getNet]]
         }
     }
 }

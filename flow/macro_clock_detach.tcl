@@ -3,7 +3,8 @@
 # Take the staging macros' clock sinks off clk, so that the tree is balanced over the registers alone. The macros
 # get an early branch of their own after the tree is built. A macro clock pin on clk is its own sink. A macro clock
 # pin that a clock gate drives keeps its gate-to-macro net, and the gate's clock pin is the sink: the gates are
-# found as the cells whose output net reaches a macro clock pin and nothing else.
+# found as the cells whose output net reaches a macro clock pin and nothing else. The gates are held at their
+# places beside the macros from here on.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set detached 0
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
             error "macro_clock_detach: [$inst getName]/$pin is driven by [$gate getName], not by a clock gate on clk"
         }
         $gate_clock disconnect
+        $gate setPlacementStatus FIRM
         incr gates
     }
 }
