@@ -9,9 +9,10 @@ plan, each with the case that called for it. Rows F1 to F8 come from a review of
 final revision's plan (specification and interface, sections Final revision) before its
 RTL was written. Rows C1 to C12 come from a review of metal-only change 1 (specification,
 section Metal-only change 1, and the interface rows that it changed) by a reader who had
-no part in it, with the RTL patches and a release 1.0 layout at hand. Every fix is part of the Hornet-PZU
-specification, and each row names the test or run that must show that it holds. Run
-results are recorded in runs/.
+no part in it, with the RTL patches and a release 1.0 layout at hand. Rows P1 to P3 come
+from a review of the power-recovery revision's plan (specification, section
+Power-recovery revision). Every fix is part of the Hornet-PZU specification, and each row
+names the test or run that must show that it holds. Run results are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +285,39 @@ results are recorded in runs/.
      - low
      - The integration notes say to compare bits 7:0 alone and describe the FAULT change.
      - Runs regs and fault read REVISION at 0x000 and 0x003.
+   * - P1
+     - A bank writes row r with data d and mask m, stays idle for some cycles and writes
+       row r with d and m again. With its write clock gated by the write enable alone,
+       the macro model sees both writes at successive write-clock edges and reports a
+       repeated write, although each was asked for.
+     - medium
+     - The write gate is enabled by the registered write enable or by ``wrote_q``, which
+       holds it for one cycle, so it also passes the edge after each write. The edge
+       before a write is then the previous cycle's or one with the enable low.
+     - The locked bench on the level's RTL and netlists, and sign-off faults with a write
+       gate held off.
+   * - P2
+     - With the gates in the SRAM wrapper each macro clock pin hangs on a gate's output.
+       The release 1.1 detach step stops because a macro clock pin is not on ``clk``, and
+       with that check relaxed the branch step reconnects each macro pin to the branch.
+       The 64 gates then drive nothing, the power stays near 344 mW and equivalence
+       fails.
+     - medium
+     - The gates' clock pins are detached and hung on the branch instead, the gates being
+       found by query as the cells whose output reaches a macro clock pin, and the
+       gate-to-macro nets stay as synthesized. The flow fails when a macro clock pin is
+       not driven by its own gate.
+     - The flow gate's item that fails when a macro clock pin is not driven by its own
+       gate, equivalence, and ``power_mw`` against the 160 mW goal.
+   * - P3
+     - ``ICGx1`` into a 25 fF macro pin takes about 67 ps at the fast corner and 145 ps
+       at the slow corner, with a 300 ps slew. The register tree must then be delayed as
+       much to keep the lead, and the derates act on the unshared 67 ps on both sides of
+       the check, so at a 45 ps lead the macro input hold at the fast corner falls to
+       about -4 to +1 ps, with no delay cells on the 4,544 macro inputs.
+     - medium
+     - One ``ICGx8DC`` per macro pin (about 17 ps at the fast corner) behind a wrapper of
+       its own. The floor is the macro input hold at the fast corner with derates, at
+       least 10 ps, and the lead is reported beside it.
+     - Sign-off hold at the fast corner in both modes, and the macro input hold floor of
+       10 ps in the layout figures, with the lead reported beside it.

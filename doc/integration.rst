@@ -213,6 +213,24 @@ and timing models from ``make views``. Software sees two changes:
   STATUS.DISABLED alone does not re-arm it.
 
 
+Power-recovery revision
+=======================
+
+Release 2.0 holds ``eco1`` for the base revision and ``final_lp`` for the final
+revision, and ``final_lp`` supersedes ``final_eco1``. It has the function, outline,
+pins, port budgets, supply pins and scan ports of ``final_eco1``, and is laid out again on
+new base layers with the staging macros' clocks gated by their enables, so that it draws
+less power (Hornet-PZU specification, section Power-recovery revision). Its power at the
+slow corner is estimated at about 141 mW, against a goal of 160 mW. Every layer of its
+layout is new, so take all of its views from ``make views`` (``build/pzu_final_lp/views``),
+its scan chain order from ``build/pzu_final_lp/cts/scan_chains.txt``, and its measured
+power and IR drop from the run record of its sign-off.
+
+REVISION reads 0x0000_0102 on both layouts of the final revision, ``final_eco1`` of
+release 1.1 and ``final_lp`` of release 2.0, because their function is the same.
+Software therefore cannot tell them apart by REVISION, and must use the chip's own
+identification for that.
+
 Estimates and open items
 ========================
 

@@ -1119,3 +1119,125 @@ For a later spare plan, the distance from each cell of a unit to its nearest clu
 against 10 to 11 um in gather control. A cluster beside the register block with three or
 four inverters would have held the whole change.
 
+
+Power-recovery revision
+=======================
+
+The power-recovery revision is the final revision with metal-only change 1, laid out
+again on new base layers so that it draws less power in the workload. Its level is
+``pzu_final_lp`` (``make REVISION=final_lp``). It keeps the function, outline, pins,
+macro places, power grid and limits of ``pzu_final_eco1`` and adds one goal,
+``power_mw`` at most 160 mW at the slow corner. It supersedes ``pzu_final_eco1`` as the
+final revision's product, and the base revision stays at ``pzu_eco1``.
+
+Where the power goes
+--------------------
+
+Release 1.1 draws 344.2 mW (``pzu_eco1``) and 343.8 mW (``pzu_final_eco1``) at the slow
+corner on the workload (run r25), and two thirds of it is the staging macros' clock. The
+macro model charges 1.345 pJ on each edge of ``wclk`` and ``rclk``, rising or falling,
+whatever ``wen_in`` and ``ren_in`` say, and both pins see each ``clk`` edge: 32 macros x
+2 pins x 2.70e9 edges/s x 1.345 pJ = 232 mW. Yet a bank's registered write enable is
+high in only 8.2% of the workload's cycles and its read enable in 8.1%.
+
+.. list-table:: Power of ``pzu_eco1`` at the slow corner on the workload (run r25)
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Part
+     - mW
+   * - macro clock pins (``wclk``, ``rclk``)
+     - 232.3
+   * - macros, other pins and leakage
+     - 4.9
+   * - standard cells: flops 10.1, clock tree 5.8, combinational 11.1 (of which hold
+       buffers 1.6 and repair and port buffers 3.2)
+     - 27.0
+   * - 2.5 mW assumed for each macro
+     - 80.0
+   * - total
+     - 344.2
+
+Leakage is 6.1 mW of the total, 4.1 mW in the macros and 2.0 mW in the standard cells.
+
+Clock gates of the macros
+-------------------------
+
+Each macro's write and read clocks are gated inside the SRAM wrapper (``pzu_sram_bank``),
+each through a wrapper of its own (``pzu_macro_clock_gate``) around
+``ICGx8DC_ASAP7_75t_L`` with ``scan_en`` as its test enable, so the RTL and the netlist
+agree. In ``shift`` the test enable passes every edge and the chains clock the macros as
+before.
+
+.. list-table:: Gates of a macro
+   :header-rows: 1
+   :widths: 10 20 30 40
+
+   * - Port
+     - Gate enable
+     - Edges passed
+     - Reason
+   * - ``wclk``
+     - ``wen`` or ``wrote_q``
+     - each write cycle and the cycle after it
+     - The macro writes only with ``wen_in``. The extra edge, with ``wen_in`` low, ends
+       the macro model's record of the last write.
+   * - ``rclk``
+     - ``ren``
+     - each read cycle
+     - The macro holds its read data while idle.
+
+``wen`` is the bank's registered write enable, ``wrote_q`` a flop in the wrapper that
+holds it for one cycle, and ``ren`` the registered ``rd_en`` from gather control. The
+macro model flags a write that repeats the row, data and mask of the previous
+write-clock edge. With the write clock gated by ``wen`` alone, two equal writes of one
+row with idle cycles between them would meet at successive edges and be flagged,
+although each was asked for. Both enables come from registers a cycle ahead, so a gate's
+enable has most of a cycle, less the branch's lead. The macro gates take no reset term,
+because the macro holds no state that a reset clears.
+
+The read clock then passes about 8% of the edges and the write clock at most 16% (in run
+r25's activity a write enable rises in 7.3% of the cycles, which brings the write gate to
+15.6%). The macro clock energy falls to about 28 mW. Taking the other rows of the table as
+they are and 1 mW for the 64 gates, the block comes to about 27 + 28 + 5 + 80 + 1 =
+141 mW, which leaves 19 mW under the goal for what the estimate misses.
+
+Layout
+------
+
+The level reads the base revision's floorplan database for its outline, pins, macro
+places and grid, as the final revision does, and is placed and routed anew. Its sign-off
+configuration has a frozen table of ports, pins, pin order and outline against the final
+revision's release 1.0 DEF.
+
+Each gate is placed beside its macro. Before the clock tree is built, the gates are found
+by query as the cells whose output net reaches a macro clock pin, and their clock pins are
+taken off ``clk``, while the nets from the gates to the macros stay as synthesized. After
+the tree, the gates' clock pins hang on the early macro branch (section Clock tree). Each
+gate is the branch's leaf and drives its 25 fF macro pin directly, so the buffer of a pair
+of stack rows drives the eight gate clock pins of its four macros (6 fF each), and the
+per-macro leaf buffers of the earlier revisions are not built. The branch and the
+gate-to-macro nets are held, so that repair never buffers a macro pin. The flow fails
+when a macro clock pin is not driven by its own gate.
+
+``ICGx1`` would take about 67 ps into a macro pin at the fast corner, against about 17 ps
+for ``ICGx8DC``. The gate's delay lies outside the clock path that the branch shares with
+the bank registers, so the derates act on it on both sides of the hold check, and the
+lead alone no longer sets the margin. The floor is therefore the macro inputs' hold slack
+at the fast corner with derates, at least 10 ps. The branch's lead over the bank-write
+registers is reported beside it, and is not held to the 45 ps of section Clock tree. The
+macro inputs are still not hold-fixed with delay cells.
+
+What stays
+----------
+
+The function, REVISION (0x0000_0102), ports, pins, outline, port budgets and scan ports
+are those of ``pzu_final_eco1``. The level runs the final revision's testbench, reference
+model and cases with change 1, as released in 1.1, with no bench patch of its own. A gate
+enabled by the wrong bank, inverted or held off must fail that bench as a sign-off fault,
+and so must the six edits of change 1's logic. A gate held on changes only the power. The
+level's measured power, hold, lead and utilization are in the run record of its sign-off.
+
+Power and IR drop rest on the macro's typical-only model and are estimates. A compiled
+SRAM with chip enables draws much less clock power when idle than this model charges, so
+in silicon the saving would be smaller.

@@ -61,3 +61,31 @@ there lists the spares used and the nets routed again. ``make REVISION=eco1`` wi
 ``change-paths``, ``checks``, ``equiv``, ``scan-sim`` and ``xcheck`` runs the project's
 own checks on the change, and the release 1.0 revisions build as before.
 
+Power-recovery revision
+=======================
+
+The power-recovery revision (specification, section Power-recovery revision) is level
+``final_lp``. Unlike the change levels it is laid out again on new base layers, and its
+sources are those of ``final_eco1`` patched once more.
+
+.. list-table:: Power-recovery level
+   :header-rows: 1
+
+   * - Level
+     - Sources
+     - Layout
+     - Sign-off
+   * - ``final_lp``
+     - base sources with ``final/*.patch``, then ``eco1/final/*.patch``, then
+       ``final_lp/*.patch``
+     - new base layers on the base revision's floorplan database, as for the final
+       revision
+     - ``signoff/pzu_final_lp.toml``
+
+``final_lp/01_rtl.patch`` adds the macro clock gate wrapper, the two gates in each SRAM
+wrapper, ``scan_en`` into each bank, and the gate wrapper in the design file's list of
+sources. The level has no bench patch of its own, so it runs the bench of ``final_eco1``
+unchanged. ``make REVISION=final_lp final`` brings the base revision's floorplan up to
+date and writes the layout under ``build/pzu_final_lp``. Its frozen table is checked
+against the final revision's release 1.0 DEF (``build/pzu_final/final/pzu.def``), which
+``make REVISION=final final`` builds.
