@@ -79,3 +79,61 @@ reason = "the power-recovery revision is laid out again in the final revision's 
 [[goal]]
 figure = "bench_first_beat_cycles"
 max = 11
+
+# Deliberate test bugs, each planted in a copy of the project as a patch of the level's RTL that make applies after
+# the level's own; the bench must fail on each. A gate held on changes only the power figure, which the run record
+# compares macro by macro.
+
+# read gate of each bank enabled by the next bank's read enable
+[[fault]]
+patch = "tests/faults/read_gate_neighbour_enable.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
+
+# write gate held off
+[[fault]]
+patch = "tests/faults/write_gate_off.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
+
+# read gate held off
+[[fault]]
+patch = "tests/faults/read_gate_off.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
+
+# FAULT load without the clear term
+[[fault]]
+patch = "tests/faults/fault_no_clear_term.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
+
+# FAULT load without the disabled event
+[[fault]]
+patch = "tests/faults/fault_no_disabled_event.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
+
+# FAULT.VALID never cleared
+[[fault]]
+patch = "tests/faults/fault_valid_never_cleared.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
+
+# FAULT record gate without its reset term
+[[fault]]
+patch = "tests/faults/fault_gate_no_reset.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
+
+# FAULT record freed by STATUS bit 1
+[[fault]]
+patch = "tests/faults/fault_clear_bit1.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
+
+# release 1.0 load, last fault wins
+[[fault]]
+patch = "tests/faults/fault_last_wins.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
