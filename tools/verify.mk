@@ -4,7 +4,9 @@ VERIFY = $(BUILD)/verify
 SIMULATE = poppy sim --seed 1 --threads 4 +incdir+$(abspath $(SOURCE))/tests
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 NETLIST_SIM_FILES = $(VERIFY)/cells.v $(SOURCE)/tb/models/fakeregfile_64x64.sv
-RTL_SIM_FILES = $(SOURCE)/tb/models/ICGx1_ASAP7_75t_L.sv $(SOURCE)/tb/models/fakeregfile_64x64.sv
+# The bench's models, and the strong clock gate that the power-recovery revision's macro gates instantiate.
+RTL_SIM_FILES = $(SOURCE)/tb/models/ICGx1_ASAP7_75t_L.sv $(SOURCE)/tb/models/fakeregfile_64x64.sv \
+    $(SOURCE)/tests/xcheck/ICGx8DC_ASAP7_75t_L.sv
 
 # Rename the kit's typical cell models for the LVT and SLVT cells, in the build folder only. Their function is the
 # same at every Vt, and the guards around their primitives let both copies stand in one run.
