@@ -294,8 +294,9 @@ names the test or run that must show that it holds. Run results are recorded in 
      - The write gate is enabled by the registered write enable or by ``wrote_q``, which
        holds it for one cycle, so it also passes the edge after each write. The edge
        before a write is then the previous cycle's or one with the enable low.
-     - The locked bench on the level's RTL and netlists, and sign-off faults with a write
-       gate held off.
+     - The locked bench on the level's RTL and netlists, and the sign-off fault whose write
+       gate takes the write enable alone (runs widths and fxp_round then fxp_sat report the
+       repeated write).
    * - P2
      - With the gates in the SRAM wrapper each macro clock pin hangs on a gate's output.
        The release 1.1 detach step stops because a macro clock pin is not on ``clk``, and

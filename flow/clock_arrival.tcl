@@ -45,5 +45,15 @@ proc clock_pin_groups {} {
             }
         }
     }
+
+    # The registers' query gives each macro's rclk alone. Where a gate of its own drives wclk, list that pin too; in
+    # the revisions without macro gates both pins share one leaf net.
+    foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] {
+        set pin [get_pins [get_full_name $macro]/wclk]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 1 && [string match ICG* [get_property [$driver instance] ref_name]]} {
+            dict lappend groups "clk macro clock pins" [get_full_name $pin]
+        }
+    }
     return $groups
 }

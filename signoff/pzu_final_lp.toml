@@ -90,6 +90,18 @@ patch = "tests/faults/read_gate_neighbour_enable.patch"
 build = "make REVISION=final_lp source"
 fails = "bench"
 
+# write gate enabled by the write enable alone, without the edge after each write (review row P1)
+[[fault]]
+patch = "tests/faults/write_gate_enable_only.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
+
+# read gate enabled by the inverted read enable
+[[fault]]
+patch = "tests/faults/read_gate_inverted.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
+
 # write gate held off
 [[fault]]
 patch = "tests/faults/write_gate_off.patch"
