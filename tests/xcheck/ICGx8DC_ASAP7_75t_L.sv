@@ -7,16 +7,12 @@ module ICGx8DC_ASAP7_75t_L (
   output logic GCLK
 );
 
-  logic enable_latch;
-
-  // Hold the enable while the clock is high
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  // Pass the high phase
-  assign GCLK = CLK & enable_latch;
+  // Same function as the weak gate, whose model the bench keeps
+  ICGx1_ASAP7_75t_L u_model (
+    .CLK(CLK),
+    .ENA(ENA),
+    .SE(SE),
+    .GCLK(GCLK)
+  );
 
 endmodule
