@@ -535,19 +535,18 @@ equiv-change-selftest: $(NETLIST) $(LAYOUT_NETLIST)
 
 # Continuous integration runs these in order and stops at the first failure. The sign-off judges the bench, its
 # mutants and coverage, and the constraints and taps of the placed design.
-# The final revision's sources are patched and its bench run first, then both layouts are built side by side,
-# and the final revision's flow gate, checks and equivalence follow the base revision's.
+# The other levels' sources are patched and their benches run first, then the base revision's layout and the
+# power-recovery revision's are built side by side, and each one's checks run beside the other's.
 CI_BASE_STEPS := check-flow layout-figures ci-early checks equiv scan-sim xcheck
 CI_STEPS := ci-signoff ci-signoff-final ci-signoff-eco ci-layouts ci-checks ci-eco
 SIGNOFF_OUT := build/signoff
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_FINAL_SIGNOFF_CHECKS := lock,design,bench
-# Within CI's half hour the final revision's flow goes through the clock tree, beside the base revision's whole
-# flow, and CI checks that stage. Its routed layout and netlist are judged by make signoff.
-CI_FINAL_STAGE := cts
-CI_FINAL_STEPS := ci-early checks equiv-synth
+# Within CI's half hour the power-recovery revision is laid out beside the base revision, in place of the release
+# 1.0 final revision, whose layout make signoff-1.0 judges.
+CI_LP_STEPS := check-flow checks layout-figures equiv scan-sim xcheck
 
-.PHONY: ci ci-signoff ci-early ci-signoff-final ci-layouts ci-layout-final ci-checks ci-base-checks ci-final-checks \
+.PHONY: ci ci-signoff ci-early ci-signoff-final ci-layouts ci-layout-lp ci-checks ci-base-checks ci-lp-checks \
     ci-signoff-eco ci-eco
 
 # The change levels' lock, design and bench, each on its patched copy, then the base revision's change on the
@@ -555,7 +554,7 @@ CI_FINAL_STEPS := ci-early checks equiv-synth
 CI_ECO_STEPS := final change-paths checks equiv equiv-change-selftest scan-sim
 
 ci-signoff-eco:
-	for level in $(ECO_LEVELS); do $(MAKE) --no-print-directory REVISION=$$level \
+	for level in $(ECO_LEVELS) final_lp; do $(MAKE) --no-print-directory REVISION=$$level \
 	    CI_SIGNOFF_CHECKS=$(CI_FINAL_SIGNOFF_CHECKS) ci-signoff || exit 1; done
 
 ci-eco:
@@ -568,26 +567,21 @@ ci-signoff-final:
 
 ci-layouts:
 	$(MAKE) --no-print-directory REVISION=base floorplan
-	$(MAKE) --no-print-directory -j2 layout-base ci-layout-final
-
-ci-layout-final:
-	$(MAKE) -j1 --no-print-directory REVISION=final $(CI_FINAL_STAGE) > build/layout_final.log 2>&1 \
-	    || { tail -30 build/layout_final.log; exit 1; }
-	@echo "layouts: revision final built to $(CI_FINAL_STAGE), log in build/layout_final.log"
+	$(MAKE) --no-print-directory -j2 layout-base layout-final_lp
 
 # Each revision's checks run in turn, the two revisions side by side, each one's output kept together.
 ci-checks:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-base-checks ci-final-checks
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-base-checks ci-lp-checks
 
 ci-base-checks:
 	for step in $(CI_BASE_STEPS); do echo "== ci: base revision $$step"; start=$$(date +%s); \
 	    $(MAKE) -j1 --no-print-directory REVISION=base $$step || exit 1; \
 	    echo "== ci: base revision $$step passed in $$(( $$(date +%s) - start )) s"; done
 
-ci-final-checks:
-	for step in $(CI_FINAL_STEPS); do echo "== ci: final revision $$step"; start=$$(date +%s); \
-	    $(MAKE) -j1 --no-print-directory REVISION=final $$step || exit 1; \
-	    echo "== ci: final revision $$step passed in $$(( $$(date +%s) - start )) s"; done
+ci-lp-checks:
+	for step in $(CI_LP_STEPS); do echo "== ci: power-recovery revision $$step"; start=$$(date +%s); \
+	    $(MAKE) -j1 --no-print-directory REVISION=final_lp $$step || exit 1; \
+	    echo "== ci: power-recovery revision $$step passed in $$(( $$(date +%s) - start )) s"; done
 
 ci:
 	@passed=0; failed=0; left=" $(CI_STEPS)"; for step in $(CI_STEPS); do left=$${left# $$step}; \
