@@ -1,4 +1,4 @@
-# Hold ECO at one corner
+# Hold or setup ECO at one corner
 
 # With both corners in one session, each port budget counts from one register that suits both corners, which at the
 # fast corner arrives up to 16 ps after the mean and hides hold misses at the input ports. The sign-off times one
@@ -26,8 +26,21 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# Repair hold with a margin, route the changed nets again and extract once more.
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+# Add the level's own hold margins for this corner.
+if {[info exists ::env(ECO_HOLD_MARGIN_TCL)] && $corner eq "fast"} {
+    source $::env(ECO_HOLD_MARGIN_TCL)
+}
+
+# Repair hold with a margin, route the changed nets again and extract once more. With ECO_SETUP_MARGIN set, the
+# session repairs setup instead, with rounds for any gain, keeping the corner's hold; the hold ECOs cost the slow
+# corner some setup where they moved neighbours.
+set extraction [list -ext_model_file $platform/rcx_patterns.rules -exact]
+set routing [list -bottom_routing_layer M2 -top_routing_layer M7]
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin 0 -all_gains -more_rounds -skip_design \
+        -extract_args $extraction -route_args $routing
+} else {
+    repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design -extract_args $extraction \
+        -route_args $routing
+}
 write_db $::env(ECO_DB)
