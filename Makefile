@@ -205,7 +205,7 @@ place: $(PLACE)/pzu.def
 
 $(eval $(call content_stamp,place,flow/scan_stitch.tcl flow/netlist_walk.tcl flow/release_regions.tcl \
     flow/spare_cells.tcl flow/place_report.tcl flow/global_route_reserve.tcl flow/place_image.tcl \
-    $(if $(filter final_lp,$(REVISION)),flow/macro_gate_place.tcl)))
+    $(if $(filter final_lp,$(REVISION)),flow/macro_gate_place.tcl flow/spare_hold.tcl flow/port_register_place.tcl)))
 
 $(PLACE)/pzu.def: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(FLOW) clean_place
@@ -224,7 +224,7 @@ cts: $(CTS)/pzu.def $(CTS)/report_fast.log
 
 $(eval $(call content_stamp,cts,flow/macro_clock_detach.tcl flow/macro_clock_branch.tcl flow/clock_tree.tcl \
     flow/clock_arrival.tcl flow/port_register_advance.tcl flow/scan_leaf_order.tcl flow/scan_enable_tree.tcl \
-    flow/netlist_walk.tcl))
+    flow/netlist_walk.tcl $(if $(filter final_lp,$(REVISION)),flow/port_register_balance.tcl)))
 
 $(CTS)/pzu.def: $(PLACE)/pzu.def $(STAMPS)/cts
 	$(FLOW) clean_cts
@@ -238,19 +238,34 @@ $(CTS)/report_fast.log: $(CTS)/pzu.def $(STAMPS)/report
 	$(call stage_timing,$(CTS),$(RESULTS)/4_cts.odb,placement)
 
 # Route globally, and in detail only if the global routes fit and setup misses by less than 5% of the period.
+# The routes fit where at most 250 gcell edges end over the reserved capacity: the base revision's release layout
+# ended with 224 and routed clean, and a trial of the power-recovery revision with 3,614 left 64,802 violations
+# after detailed routing (run r26).
 GRT_METRICS := $(BUILD)/flow/logs/asap7/pzu/base/5_1_grt.json
+GRT_LOG := $(BUILD)/flow/logs/asap7/pzu/base/5_1_grt.log
 ROUTE_SLACK_FLOOR := -37
+ROUTE_OVERFLOW_CEILING := 250
 
 route: $(ROUTE)/pzu.def $(ROUTE)/report_fast.log
 
+# The power-recovery level adds 6 ps of hold margin below the egress head gate at the fast corner, since the
+# sign-off's extraction reads that branch 3.5 to 4.4 ps later than the layout tool's (run r25).
+ECO_HOLD_MARGIN_TCL := $(if $(filter final_lp,$(REVISION)),flow/egress_hold_margin.tcl)
+
+# The power-recovery revision's hold ECOs left its slow corner 18.6 ps short on the landing stage's conversion paths
+# (run r26), so a setup ECO with a 10 ps margin follows them there, and the fast-corner hold ECO once more.
+ECO_SETUP_MARGIN := $(if $(filter final_lp,$(REVISION)),10)
+
 $(eval $(call content_stamp,route,flow/global_route_reserve.tcl \
-    flow/config_final.mk tools/routed_repair.tcl tools/eco_hold.tcl tools/eco_scan_polarity.tcl))
+    flow/config_final.mk tools/routed_repair.tcl tools/eco_hold.tcl tools/eco_scan_polarity.tcl \
+    $(ECO_HOLD_MARGIN_TCL)))
 
 $(ROUTE)/pzu.def: $(CTS)/pzu.def $(STAMPS)/route
 	$(FLOW) clean_route
 	$(FLOW) $(FLOW_KEEP_SYNTH) grt
 	python3 -c "import json, sys; slack = json.load(open('$(GRT_METRICS)'))['globalroute__timing__setup__ws']; \
 	    print(f'route: setup slack {slack:.1f} ps at global route'); sys.exit(slack < $(ROUTE_SLACK_FLOOR))"
+	python3 scripts/grt_overflow.py --ceiling $(ROUTE_OVERFLOW_CEILING) $(GRT_LOG)
 	$(FLOW) $(FLOW_KEEP_SYNTH) route
 	$(MAKE) --no-print-directory route-eco
 	$(call stage_def,$(ROUTE),$(RESULTS)/5_route.odb)
@@ -274,8 +289,18 @@ route-eco:
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb $(ECO_SCAN_POLARITY) > $(ROUTE)/eco_scan_polarity.log 2>&1 \
 	    || { tail -20 $(ROUTE)/eco_scan_polarity.log; exit 1; }; grep "^eco_scan_polarity" $(ROUTE)/eco_scan_polarity.log
 	for corner in $(ECO_CORNERS); do PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=$$corner \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ECO_HOLD) > $(ROUTE)/eco_$$corner.log 2>&1 \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    $(ECO_HOLD) > $(ROUTE)/eco_$$corner.log 2>&1 \
 	    || { tail -20 $(ROUTE)/eco_$$corner.log; exit 1; }; grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_$$corner.log | tail -3; done
+ifneq ($(ECO_SETUP_MARGIN),)
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=slow ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ECO_HOLD) > $(ROUTE)/eco_setup.log 2>&1 \
+	    || { tail -20 $(ROUTE)/eco_setup.log; exit 1; }; grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_setup.log | tail -3
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ECO_HOLD) \
+	    > $(ROUTE)/eco_fast_after_setup.log 2>&1 || { tail -20 $(ROUTE)/eco_fast_after_setup.log; exit 1; }; \
+	    grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_fast_after_setup.log | tail -3
+endif
 	$(FLOW) $(FLOW_KEEP_SYNTH) do-5_3_fillcell do-5_route
 
 $(ROUTE)/report_fast.log: $(ROUTE)/pzu.def $(STAMPS)/report

@@ -3,7 +3,11 @@
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir macro_clock_branch.tcl]
 source [file join $flow_dir clock_arrival.tcl]
-source [file join $flow_dir port_register_advance.tcl]
+if {[info exists ::env(PORT_REGISTER_TARGET)]} {
+    source [file join $flow_dir port_register_balance.tcl]
+} else {
+    source [file join $flow_dir port_register_advance.tcl]
+}
 
 # Time the ports from the mean arrival of the built tree.
 set ::clock_tree_built 1

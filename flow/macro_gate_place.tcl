@@ -63,5 +63,9 @@ foreach inst [$block getInsts] {
 }
 puts "macro_gate_place: $placed macro clock gates set beside their macro clock pins"
 
+# Release the port registers that global placement held at their pins.
+set ::port_register_release 1
+source [file join [file dirname [info script]] port_register_place.tcl]
+
 # Release the fences and add the spare cells, as in the final revision.
 source [file join [file dirname [info script]] release_regions.tcl]

@@ -38,3 +38,30 @@ proc is_repeater {inst} {
     }
     return $::repeater_masters($master)
 }
+
+# Return the instances on a net and below it through repeaters.
+proc loads_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            lappend found {*}[loads_below [[$inst findITerm Y] getNet]]
+        } else {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Return 1 if a net comes from an input port through repeaters alone.
+proc from_input_port {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}

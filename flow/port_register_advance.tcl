@@ -9,33 +9,6 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] netlist_walk.tcl]
 
-# Return the instances on a net and below it through repeaters.
-proc loads_below {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        if {[is_repeater $inst]} {
-            lappend found {*}[loads_below [[$inst findITerm Y] getNet]]
-        } else {
-            lappend found $inst
-        }
-    }
-    return $found
-}
-
-# Return 1 if a net comes from an input port through repeaters alone.
-proc from_input_port {net} {
-    while {![llength [$net getBTerms]]} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 1
-}
-
 # Hang the gates of port registers one buffer higher through one small buffer, or as many levels higher through as
 # many small buffers as PORT_REGISTER_LEVELS and PORT_REGISTER_BUFFERS give.
 set levels 1

@@ -14,6 +14,11 @@ if {$unplaced > 0} {
     global_placement -density $::env(PLACE_DENSITY)
 }
 
+# Hold the west-edge port registers at their pins, where the revision asks for it, before the chains are drawn.
+if {[info exists ::env(PORT_REGISTER_PLACE)]} {
+    source [file join [file dirname [info script]] port_register_place.tcl]
+}
+
 # Return the clock port behind a clock net, through buffers, inverters and clock gates.
 proc clock_root {net} {
     foreach bterm [$net getBTerms] {

@@ -10,6 +10,13 @@ set regions [dict create \
     channel_b u_channel_b.* \
     gather_control u_gather_ctrl.*]
 
+# Add the units that SPARE_UNITS names, each as a name and its comma-separated name patterns.
+if {[info exists ::env(SPARE_UNITS)]} {
+    foreach {name patterns} $::env(SPARE_UNITS) {
+        dict set regions $name [split $patterns ,]
+    }
+}
+
 # One cluster: eleven gates of drive 1 and 2, one flop and the tie cell for all their inputs. Two flops a cluster
 # gave the tree builder a tree that took half as many hold buffers again.
 set cluster_cells {NAND2x1 NAND2x2 NOR2x1 NOR2x2 AOI21x1 OAI21x1 AOI22x1 OAI22x1 INVx1 INVx2 BUFx2 DFFHQNx1}
@@ -31,15 +38,21 @@ foreach name [dict keys $regions] {
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    dict for {name pattern} $regions {
-        if {[string match $pattern [$inst getName]]} {
-            lassign [$inst getLocation] x y
-            dict lappend positions $name [list $x $y]
-            dict set areas $name [expr {[dict get $areas $name] + [ord::dbu_to_microns [$master getWidth]] \
-                * [ord::dbu_to_microns [$master getHeight]]}]
-            break
+    set region ""
+    dict for {name patterns} $regions {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set region $name
+                break
+            }
         }
+        if {$region ne ""} break
     }
+    if {$region eq ""} continue
+    lassign [$inst getLocation] x y
+    dict lappend positions $region [list $x $y]
+    dict set areas $region [expr {[dict get $areas $region] + [ord::dbu_to_microns [$master getWidth]] \
+        * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
 # Size each region's spares at 1.6% of its own cell area, which comes to 0.5 to 1% of the block's standard cells,
