@@ -466,7 +466,9 @@ check-utilization: $(PLACE)/pzu.def
 # The chains are stitched again after the tree, so the floorplan check traces them in that stage, and in a change
 # level through the changed layout. The spare and Vt checks read the changed layout too.
 CHAIN_CHECK := --chains $(CTS)/scan_chains.txt --chains-def $(if $(ECO_LEVEL),$(FINAL),$(CTS))/pzu.def
-CHECK_DEF := $(if $(ECO_LEVEL),$(FINAL),$(PLACE))/pzu.def
+# The power-recovery revision's spare clusters are judged on the routed layout, since no later legalization may
+# spread them.
+CHECK_DEF := $(if $(ECO_LEVEL)$(filter final_lp,$(REVISION)),$(FINAL),$(PLACE))/pzu.def
 
 check-floorplan: $(PLACE)/pzu.def $(CHECK_DEF)
 	$(FLOORPLAN_CHECK) --def $(PLACE)/pzu.def --config flow/config.mk $(CHAIN_CHECK)
@@ -672,6 +674,13 @@ layout-figures: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 	$(if $(MACRO_HOLD_FLOOR),$(call macro_hold_floor,$(FIGURES)/timing.txt))
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DIR=$(FIGURES) IMAGE_DEF=$(FINAL)/pzu.def QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/final_image.tcl > $(FIGURES)/image.log 2>&1 || (tail -20 $(FIGURES)/image.log; false)
+ifeq ($(GATE_MACRO_CLOCKS),gated)
+	for view in "gates 0 0 122.85 245.7 0.25" "gates_detail 50 0 92 62 0.05"; do set -- $$view; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(FINAL)/pzu.def IMAGE_AREA="$$2 $$3 $$4 $$5" IMAGE_RESOLUTION=$$6 \
+	    IMAGE_FILE=$(FIGURES)/$$1.png QT_QPA_PLATFORM=offscreen openroad -exit flow/macro_gate_image.tcl \
+	    > $(FIGURES)/$$1_image.log 2>&1 || { tail -20 $(FIGURES)/$$1_image.log; exit 1; }; \
+	    grep "^macro_gate_image" $(FIGURES)/$$1_image.log; done
+endif
 ifneq ($(ECO_LEVEL),)
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(FINAL)/pzu.def IMAGE_NET_PATTERN='eco1_*' IMAGE_FILE=$(FIGURES)/change.png \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/change_image.tcl > $(FIGURES)/change_image.log 2>&1 \
