@@ -1,12 +1,7 @@
 # Picture of a metal-only change
 
-set platform $::env(PLATFORM_DIR)
-
 # views and changed design
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeregfile_64x64.lef
+source [file join [file dirname [info script]] image_views.tcl]
 read_def $::env(IMAGE_DEF)
 set block [ord::get_db_block]
 
