@@ -562,10 +562,11 @@ equiv-change-selftest: $(NETLIST) $(LAYOUT_NETLIST)
 
 # Continuous integration runs these in order and stops at the first failure. The sign-off judges the bench, its
 # mutants and coverage, and the constraints and taps of the placed design.
-# The other levels' sources are patched and their benches run first, then the base revision's layout and the
-# power-recovery revision's are built side by side, and each one's checks run beside the other's.
+# The base revision's layout and the power-recovery revision's are built side by side with the sign-off's checks of
+# every level's sources, then each layout's checks run beside the other's, and last metal-only change 1 is made on
+# the base layout.
 CI_BASE_STEPS := check-flow layout-figures ci-early checks equiv scan-sim xcheck
-CI_STEPS := ci-signoff ci-signoff-final ci-signoff-eco ci-layouts ci-checks ci-eco
+CI_STEPS := ci-layouts ci-checks ci-eco
 SIGNOFF_OUT := build/signoff
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_FINAL_SIGNOFF_CHECKS := lock,design,bench
@@ -573,7 +574,7 @@ CI_FINAL_SIGNOFF_CHECKS := lock,design,bench
 # 1.0 final revision, whose layout make signoff-1.0 judges.
 CI_LP_STEPS := check-flow checks layout-figures equiv scan-sim xcheck
 
-.PHONY: ci ci-signoff ci-early ci-signoff-final ci-layouts ci-layout-lp ci-checks ci-base-checks ci-lp-checks \
+.PHONY: ci ci-signoff ci-early ci-signoff-final ci-layouts ci-benches ci-checks ci-base-checks ci-lp-checks \
     ci-signoff-eco ci-eco
 
 # The change levels' lock, design and bench, each on its patched copy, then the base revision's change on the
@@ -592,9 +593,14 @@ ci-eco:
 ci-signoff-final:
 	$(MAKE) --no-print-directory REVISION=final CI_SIGNOFF_CHECKS=$(CI_FINAL_SIGNOFF_CHECKS) ci-signoff
 
+# The two layouts and the sign-off's checks of every level's sources run side by side, to fit CI's half hour.
 ci-layouts:
 	$(MAKE) --no-print-directory REVISION=base floorplan
-	$(MAKE) --no-print-directory -j2 layout-base layout-final_lp
+	$(MAKE) --no-print-directory -j3 --output-sync=target layout-base layout-final_lp ci-benches
+
+ci-benches:
+	for step in ci-signoff ci-signoff-final ci-signoff-eco; do echo "== ci: $$step"; start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || exit 1; echo "== ci: $$step passed in $$(( $$(date +%s) - start )) s"; done
 
 # Each revision's checks run in turn, the two revisions side by side, each one's output kept together.
 ci-checks:
