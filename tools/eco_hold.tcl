@@ -27,7 +27,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Add the level's own hold margins for this corner.
-if {[info exists ::env(ECO_HOLD_MARGIN_TCL)] && $corner eq "fast"} {
+if {[info exists ::env(ECO_HOLD_MARGIN_TCL)] && $::env(ECO_HOLD_MARGIN_TCL) ne "" && $corner eq "fast"} {
     source $::env(ECO_HOLD_MARGIN_TCL)
 }
 
