@@ -274,3 +274,24 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 13,230 eco1, 13,744 final_eco1
      - r25_release_1_1.rst
 
+   * - r26
+     - 52004c0 to d841219
+     - power-recovery revision, nine layout trials to a closed route: macro gates beside
+       their macros, west-edge port registers at their pins, setup ECO after the hold ECOs
+     - +3.6 (flow, run 9)
+     - 0
+     - +3.5 at FF (flow)
+     - 129 edges over at global route
+     - 0
+     - n/a
+     - r26_final_lp_layout.rst
+   * - r27
+     - d841219 (run r26's last layout)
+     - whole sign-off of final_lp without ``--record``: 30 checks passed, record not comparable
+     - +18.3
+     - 0
+     - +2.5 at FF
+     - n/a
+     - 0
+     - 14,045
+     - r27_final_lp_first_signoff.rst
