@@ -11,8 +11,10 @@ RTL was written. Rows C1 to C12 come from a review of metal-only change 1 (speci
 section Metal-only change 1, and the interface rows that it changed) by a reader who had
 no part in it, with the RTL patches and a release 1.0 layout at hand. Rows P1 to P3 come
 from a review of the power-recovery revision's plan (specification, section
-Power-recovery revision). Every fix is part of the Hornet-PZU specification, and each row
-names the test or run that must show that it holds. Run results are recorded in runs/.
+Power-recovery revision), and rows P4 to P6 from a review of that section, the RTL patch
+and the flow changes by a reader who had no part in them, with the level's first clock tree
+at hand. Every fix is part of the Hornet-PZU specification, and each row names the test or
+run that must show that it holds. Run results are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +324,29 @@ names the test or run that must show that it holds. Run results are recorded in 
        least 10 ps, and the lead is reported beside it.
      - Sign-off hold at the fast corner in both modes, and the macro input hold floor of
        10 ps in the layout figures, with the lead reported beside it.
+   * - P4
+     - The four-state reset check simulates the RTL with the bench's cell models, which
+       hold the weak clock gate alone. The macro gate wrapper instantiates
+       ``ICGx8DC_ASAP7_75t_L``, so the check stops on an unknown module, and a
+       ``make signoff`` of the level fails at that step.
+     - medium
+     - A model of the strong gate for the check, made of the weak gate's model, which has
+       the same function; the check runs in CI for the level too.
+     - The four-state reset check on the level's RTL and synthesized netlist (both pass).
+   * - P5
+     - Row P1's cover named a write gate held off, which stops every write and fails the
+       bench whatever the extra edge does. With the write gate enabled by ``wen`` alone,
+       runs widths and fxp_round then fxp_sat report the repeated write; nothing in the
+       level's faults tried that.
+     - low
+     - Faults for the write gate without the extra edge, a read gate on the inverted
+       enable and one on the neighbouring bank's enable; P1 names the first.
+     - The sign-off faults check (11 of 11 caught).
+   * - P6
+     - The tree step's clock groups take each macro's clock pins from the registers' query,
+       which returns ``rclk`` alone. With a gate of its own on ``wclk`` one row away, the
+       write side's lead is neither aimed for nor reported.
+     - low
+     - Where a gate drives ``wclk``, the pin joins the macro group, so the lead loop and the
+       figures cover all 64 pins; the revisions without gates keep their groups.
+     - The clock report of the level's tree and routed stages (64 macro clock pins).

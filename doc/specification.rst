@@ -1192,8 +1192,10 @@ holds it for one cycle, and ``ren`` the registered ``rd_en`` from gather control
 macro model flags a write that repeats the row, data and mask of the previous
 write-clock edge. With the write clock gated by ``wen`` alone, two equal writes of one
 row with idle cycles between them would meet at successive edges and be flagged,
-although each was asked for. Both enables come from registers a cycle ahead, so a gate's
-enable has most of a cycle, less the branch's lead. The macro gates take no reset term,
+although each was asked for. Both enables come from registers a cycle ahead. A gate
+stands on the early branch, so its enable has the cycle less the branch's lead and the
+wire from the register, about 55% of the cycle for a read gate fed from gather control,
+which is the tightest new path at the tree stage. The macro gates take no reset term,
 because the macro holds no state that a reset clears.
 
 The read clock then passes about 8% of the edges and the write clock at most 16% (in run
@@ -1227,6 +1229,38 @@ lead alone no longer sets the margin. The floor is therefore the macro inputs' h
 at the fast corner with derates, at least 10 ps. The branch's lead over the bank-write
 registers is reported beside it, and is not held to the 45 ps of section Clock tree. The
 macro inputs are still not hold-fixed with delay cells.
+
+Placement, tree and ECOs
+------------------------
+
+The final revision's west region, which holds the ingress, egress and gather control at
+about 71% utilization, overflowed its vertical layers at global route, and each reroute
+moved the ingress paths by 40 to 70 ps. The source registers stood 42 to 63 um (median)
+north or south of their pins, so 1,024 port nets ran vertically through the width stage.
+In this level every register of a west-edge port (the 1,024 source registers and the 584
+destination registers) is held in a column at its pin's height, one column for each of
+``srca_``, ``srcb_`` and ``dst_``, through global placement, and each clock gate of these
+registers at its registers' mean place, so that the subtree below a lane's gate stays
+short. Legalization then takes them as it takes every other cell. Each lane's pins lie in
+one 29 um band of the west edge, so its registers and the lane logic behind them follow
+the pins (run r26: 1,367 edges over after the first routes, against 3,743 without).
+
+The gates of the port registers hang on the tap of the built tree, with up to three small
+buffers, that brings their registers' mean arrival nearest 5 ps before the mean of all
+registers at the slow corner, never more than 25 ps from it at either corner. Counting tree
+levels, as the final revision does, put them 34 ps early to 22 ps late.
+
+The spare cells are held where legalization first put them, so that later legalizations
+move other cells around the clusters, and clusters are added beside the register block,
+the sequencer, the operation decoder and the egress (73 clusters and 949 cells in all).
+The spare check runs on the routed layout.
+
+After routing, the hold ECO at the fast corner takes 6 ps more hold margin on the 584
+registers below the egress head gate, whose branch the sign-off's extraction reads 3.5 to
+4.4 ps later than the flow's (run r25). A setup ECO at the slow corner with a 10 ps margin
+then wins back what the hold ECOs cost, and the fast-corner hold ECO runs once more. The
+route step stops before detailed routing when more than 250 gcell edges stay over the
+reserved capacity.
 
 What stays
 ----------
