@@ -415,7 +415,7 @@ check-flow-selftest: $(FINAL_VIEWS)
 	grep -q "^flow gate: FAIL     routing/unrouted .*1 of " $(SELFTEST)/gate/summary.txt
 	grep -q "^flow gate: FAIL     pending row pzu-flow/routing/drc " $(SELFTEST)/gate/summary.txt
 	grep -q "dst_readx" $(SELFTEST)/gate/slow-func.log
-	$(if $(filter gated,$(GATE_MACRO_CLOCKS)),grep -q "^flow gate: FAIL     macros/clock_gates 1 of 64 " $(SELFTEST)/gate/summary.txt)
+	$(if $(filter gated,$(GATE_MACRO_CLOCKS)),grep -q "^flow gate: FAIL     macros/clock_gates .*1 of 64 " $(SELFTEST)/gate/summary.txt)
 	@echo "check-flow-selftest: the gate failed on a missing port, an output without a delay, a net without wires" \
 	    "and a stale pending row"
 

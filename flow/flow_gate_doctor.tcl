@@ -18,6 +18,8 @@ if {$::env(DOCTOR_MACRO_CLOCK) ne ""} {
             set branch [[[$iterm getInst] findITerm CLK] getNet]
         }
     }
+    [$pin getNet] setDoNotTouch 0
+    $branch setDoNotTouch 0
     $pin disconnect
     $pin connect $branch
     puts "flow_gate_doctor: [$inst getName]/wclk hung on [$branch getName]"
