@@ -221,7 +221,8 @@ revision, and ``final_lp`` supersedes ``final_eco1``. It has the function, outli
 pins, port budgets, supply pins and scan ports of ``final_eco1``, and is laid out again on
 new base layers with the staging macros' clocks gated by their enables, so that it draws
 less power (Hornet-PZU specification, section Power-recovery revision). Its power at the
-slow corner is estimated at about 141 mW, against a goal of 160 mW. Every layer of its
+slow corner on the workload is 136.7 mW in the sign-off of run r28 (343.8 mW for
+``final_eco1``), against a goal of 160 mW; the plan's estimate was about 141 mW. Every layer of its
 layout is new, so take all of its views from ``make views`` (``build/pzu_final_lp/views``),
 its scan chain order from ``build/pzu_final_lp/cts/scan_chains.txt``, and its measured
 power and IR drop from the run record of its sign-off.

@@ -6,7 +6,9 @@ Each row is a run that decided something. Times are in ps at the slow corner wit
 and the specification's uncertainty; before the clock tree, clocks are ideal. Area is
 the standard-cell area after the scan swap, and after routing the placed standard-cell
 area that the sign-off reports. ``signoff.csv`` holds the figures of the last
-``make signoff``, written by the sign-off command's ``--record`` (run r25, both change levels of release 1.1; the release 1.0 revisions' figures of run r23 are in that run's record). In the records'
+``make signoff``, written by the sign-off command's ``--record``: run r28 for ``eco1`` and
+``final_lp`` (release 2.0), run r25 for ``final_eco1`` (release 1.1); the release 1.0
+revisions' figures of run r23 are in that run's record. In the records'
 excerpts, make's step lines use the present target names (the equivalence step is
 ``equiv``).
 
@@ -295,3 +297,13 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 0
      - 14,045
      - r27_final_lp_first_signoff.rst
+   * - r28
+     - 83d05e9
+     - make signoff: eco1 and final_lp SIGNOFF PASS, every own check passed; release 2.0
+     - +17.3 eco1, +18.3 final_lp
+     - 0
+     - +9.2 eco1, +2.5 final_lp, at FF
+     - 129 edges over at global route (final_lp)
+     - 0
+     - 13,230 eco1, 14,045 final_lp
+     - r28_release_2_0.rst

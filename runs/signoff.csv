@@ -71,3 +71,21 @@ pzu_final_eco1,setup_slack_ns,0.021128
 pzu_final_eco1,synth_cells,90937
 pzu_final_eco1,timed_endpoints,80678
 pzu_final_eco1,wire_length_um,1.36069e+06
+pzu_final_lp,bench_first_beat_cycles,11
+pzu_final_lp,bench_lanes,16
+pzu_final_lp,bench_narrow_cycles,64
+pzu_final_lp,cell_area_um2,14044.7
+pzu_final_lp,core_area_um2,28610.8
+pzu_final_lp,die_area_um2,30184.2
+pzu_final_lp,excepted_endpoints,8
+pzu_final_lp,exceptions,6
+pzu_final_lp,hold_slack_ns,0.002519
+pzu_final_lp,max_delays_ns,0.741
+pzu_final_lp,narrow_cycles_at_16_lanes,64
+pzu_final_lp,outline_aspect,2
+pzu_final_lp,period_ns,0.741
+pzu_final_lp,power_mw,136.685
+pzu_final_lp,setup_slack_ns,0.018295
+pzu_final_lp,synth_cells,90936
+pzu_final_lp,timed_endpoints,80934
+pzu_final_lp,wire_length_um,1.33536e+06
