@@ -397,7 +397,7 @@ same tables stay clear of the five in every mode (the nearest are 107.1 ps at
 ``scan_out[5]`` for setup at SS and 45.4 ps at ``axi_awready`` for hold at FF). Shift-mode
 hold gives the same five paths at the same slacks as func mode, so one table covers both.
 
-Setup at SS is set inside the fixed-point stage of the two landing FIFOs, in the west
+Setup at SS is set inside the ingress stage (``pzu_fxp_stage``) of the two landing FIFOs, in the west
 region. The flow's own extraction put the worst setup at +3.6 ps, where the slow-corner
 setup ECO stopped, and the sign-off reads +18.3 ps on the same layout.
 
