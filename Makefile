@@ -86,11 +86,12 @@ FLOW_KEEP_SYNTH := -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1
 # checkout or a touched file reruns no stage.
 STAMPS := $(BUILD)/stamps
 
+# Each make writes its own scratch copy, since two makes of one revision can check a stamp at once in CI.
 define content_stamp
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $(STAMPS)
-	@sha1sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
+	@new=$$@.new.$$$$$$$$; sha1sum $(2) > $$$$new; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp: inputs of $(1) changed"; fi
 endef
 
 .PHONY: FORCE
