@@ -561,70 +561,79 @@ equiv-selftest: $(NETLIST) $(VERIFY)/stages/pzu.v
 equiv-change-selftest: $(NETLIST) $(LAYOUT_NETLIST)
 	$(call equiv_change_selftest,$(NETLIST),$(LAYOUT_NETLIST))
 
-# Continuous integration runs these in order and stops at the first failure. The sign-off judges the bench, its
+# Continuous integration runs its steps in order and stops at the first failure. The sign-off judges the bench, its
 # mutants and coverage, and the constraints and taps of the placed design.
-# The base revision's layout and the power-recovery revision's are built side by side with the sign-off's checks of
-# every level's sources, then each layout's checks run beside the other's, and last metal-only change 1 is made on
-# the base layout.
-CI_BASE_STEPS := check-flow layout-figures ci-early checks equiv scan-sim xcheck
-CI_STEPS := ci-layouts ci-checks ci-eco
+# After the base floorplan, which both layouts start from, three chains run side by side: the base revision's layout,
+# its checks and metal-only change 1 on it; the power-recovery revision's layout and its checks; and the sign-off's
+# checks of every level's sources. The power-recovery layout is the longest chain, so the others wait on nothing.
+# Each step prints its time and its start, counted from the start of CI.
+CI_STEPS := ci-floorplan ci-chains
 SIGNOFF_OUT := build/signoff
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_FINAL_SIGNOFF_CHECKS := lock,design,bench
+CI_BASE_STEPS := check-flow layout-figures ci-early checks equiv scan-sim xcheck
 # Within CI's half hour the power-recovery revision is laid out beside the base revision, in place of the release
-# 1.0 final revision, whose layout make signoff-1.0 judges.
-CI_LP_STEPS := check-flow checks layout-figures equiv scan-sim xcheck
-
-.PHONY: ci ci-signoff ci-early ci-signoff-final ci-layouts ci-benches ci-checks ci-base-checks ci-lp-checks \
-    ci-signoff-eco ci-eco
-
+# 1.0 final revision, whose layout make signoff-1.0 judges. Its figures and pictures run beside its other checks.
+CI_LP_STEPS := check-flow checks equiv scan-sim xcheck
 # The change levels' lock, design and bench, each on its patched copy, then the base revision's change on the
 # database that CI routes, with the paths through it, the checks, equivalence and the scan shift.
 CI_ECO_STEPS := final change-paths checks equiv equiv-change-selftest scan-sim
+
+.PHONY: ci ci-signoff ci-early ci-signoff-final ci-floorplan ci-chains ci-base ci-power-recovery ci-lp-figures \
+    ci-lp-checks ci-benches ci-signoff-eco ci-base-floorplan ci-lp-synth
+
+# Run steps in turn under one name, each timed, and stop at the first that fails.
+define ci_sequence
+	for step in $(2); do echo "== ci: $(1) $$step"; start=$$(date +%s); \
+	    $(MAKE) -j1 --no-print-directory $(3) $$step || { echo "== ci: $(1) $$step failed"; exit 1; }; \
+	    echo "== ci: $(1) $$step passed in $$(( $$(date +%s) - start )) s, from $$(( start - $${CI_START:-$$start} )) s"; done
+endef
 
 ci-signoff-eco:
 	for level in $(ECO_LEVELS) final_lp; do $(MAKE) --no-print-directory REVISION=$$level \
 	    CI_SIGNOFF_CHECKS=$(CI_FINAL_SIGNOFF_CHECKS) ci-signoff || exit 1; done
 
-ci-eco:
-	for step in $(CI_ECO_STEPS); do echo "== ci: change level eco1 $$step"; start=$$(date +%s); \
-	    $(MAKE) -j1 --no-print-directory REVISION=eco1 $$step || exit 1; \
-	    echo "== ci: change level eco1 $$step passed in $$(( $$(date +%s) - start )) s"; done
-
 ci-signoff-final:
 	$(MAKE) --no-print-directory REVISION=final CI_SIGNOFF_CHECKS=$(CI_FINAL_SIGNOFF_CHECKS) ci-signoff
 
-# The two layouts and the sign-off's checks of every level's sources run side by side, to fit CI's half hour.
-ci-layouts:
-	$(MAKE) --no-print-directory REVISION=base floorplan
-	$(MAKE) --no-print-directory -j3 --output-sync=target layout-base layout-final_lp ci-benches
+# The power-recovery revision's synthesis needs nothing of the base revision, so it runs beside the base floorplan.
+ci-floorplan:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-base-floorplan ci-lp-synth
 
-ci-benches:
-	for step in ci-signoff ci-signoff-final ci-signoff-eco; do echo "== ci: $$step"; start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$step || exit 1; echo "== ci: $$step passed in $$(( $$(date +%s) - start )) s"; done
+ci-base-floorplan:
+	$(call ci_sequence,base revision,floorplan,REVISION=base)
 
-# Each revision's checks run in turn, the two revisions side by side, each one's output kept together.
-ci-checks:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-base-checks ci-lp-checks
+ci-lp-synth:
+	$(call ci_sequence,power-recovery revision,synth,REVISION=final_lp)
 
-ci-base-checks:
-	for step in $(CI_BASE_STEPS); do echo "== ci: base revision $$step"; start=$$(date +%s); \
-	    $(MAKE) -j1 --no-print-directory REVISION=base $$step || exit 1; \
-	    echo "== ci: base revision $$step passed in $$(( $$(date +%s) - start )) s"; done
+ci-chains:
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-base ci-power-recovery ci-benches
+
+ci-base:
+	$(call ci_sequence,base revision,layout-base $(CI_BASE_STEPS))
+	$(call ci_sequence,change level eco1,$(CI_ECO_STEPS),REVISION=eco1)
+
+ci-power-recovery:
+	$(call ci_sequence,power-recovery revision,layout-final_lp)
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-lp-figures ci-lp-checks
+
+ci-lp-figures:
+	$(call ci_sequence,power-recovery revision,layout-figures,REVISION=final_lp)
 
 ci-lp-checks:
-	for step in $(CI_LP_STEPS); do echo "== ci: power-recovery revision $$step"; start=$$(date +%s); \
-	    $(MAKE) -j1 --no-print-directory REVISION=final_lp $$step || exit 1; \
-	    echo "== ci: power-recovery revision $$step passed in $$(( $$(date +%s) - start )) s"; done
+	$(call ci_sequence,power-recovery revision,$(CI_LP_STEPS),REVISION=final_lp)
+
+ci-benches:
+	$(call ci_sequence,sources,ci-signoff ci-signoff-final ci-signoff-eco)
 
 ci:
-	@passed=0; failed=0; left=" $(CI_STEPS)"; for step in $(CI_STEPS); do left=$${left# $$step}; \
-	    echo "==== ci: $$step"; start=$$(date +%s); \
+	@export CI_START=$$(date +%s); passed=0; failed=0; left=" $(CI_STEPS)"; for step in $(CI_STEPS); do \
+	    left=$${left# $$step}; echo "==== ci: $$step"; start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
 	    else result=failed; failed=$$((failed + 1)); fi; \
 	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	    if [ $$result = failed ]; then echo "ci: not run:$${left:- none}"; break; fi; done; \
-	    echo "ci: $$passed passed, $$failed failed"; test $$failed = 0
+	    echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - CI_START )) s"; test $$failed = 0
 
 # Run some checks of the sign-off, and fail on anything short of a partial verdict.
 define signoff_checks
