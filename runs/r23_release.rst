@@ -90,7 +90,8 @@ The final revision's mutant count rose from 27 to 28 of 30 against r19: the sequ
 mutant that stuck the no-beats term of ``stay_b``'s done flag at 0 is now caught by the
 illegal run, which times six back-to-back operations without source beats (commit
 728220f, rule under Handshakes in the interface). The two survivors left are in the
-gather control (``pzu_gather_ctrl.sv`` lines 161 and 470) and are listed in the README.
+gather control (``pzu_gather_ctrl.sv`` lines 161 and 470) and are listed in the
+Hornet-PZU release notes, section Release 1.0.
 
 A first ``make signoff`` at commit 97f19ad stopped in the base revision's route ECO,
 because the polarity script ended with a ``return`` at the top level, which the layout

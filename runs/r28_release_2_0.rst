@@ -575,4 +575,4 @@ shows the whole block drawn the same way.
    equiv: synthesized netlist proved, build/pzu_final_lp/final/pzu.v proved
    signoff: revisions failed: none
 
-What stays open is listed in the README's section Release 2.0.
+What stays open is listed in the Hornet-PZU release notes, section Release 2.0.
