@@ -1,6 +1,6 @@
-==============================================================
+===============================================================
 r21: final revision, setup repair after the last global reroute
-==============================================================
+===============================================================
 
 ``make REVISION=final route`` in the main build, at commit 24a8549 with one trial change that
 was not committed: a hook after global routing (``POST_GLOBAL_ROUTE_TCL``) that repaired setup
