@@ -176,17 +176,21 @@ FLOW += BASE_FLOORPLAN_DEF=$(CURDIR)/$(BASE_FLOORPLAN)/floorplan.def BASE_GRID_D
 
 .PHONY: base-floorplan
 
+# Each make writes in a scratch folder of its own and moves the two results into place, since two makes of one
+# revision that run side by side both come here.
 base-floorplan:
 	$(MAKE) --no-print-directory REVISION=base floorplan
 	mkdir -p $(BASE_FLOORPLAN)
+	scratch=$$(mktemp -d $(BASE_FLOORPLAN)/scratch.XXXXXX); \
 	for stage in 2_1_floorplan 2_floorplan; do \
-	    echo "read_db $(BASE_RESULTS)/$$stage.odb; write_def $(BASE_FLOORPLAN)/base_$$stage.def" > $(BASE_FLOORPLAN)/write_def.tcl; \
-	    $(LAYOUT_SHELL) $(BASE_FLOORPLAN)/write_def.tcl > $(BASE_FLOORPLAN)/write_def.log 2>&1 \
-	    || { tail -20 $(BASE_FLOORPLAN)/write_def.log; exit 1; }; done
-	python3 scripts/floorplan_def.py --def $(BASE_FLOORPLAN)/base_2_1_floorplan.def --keep floorplan --macros 32 \
-	    --out $(BASE_FLOORPLAN)/floorplan.def
-	python3 scripts/floorplan_def.py --def $(BASE_FLOORPLAN)/base_2_floorplan.def --keep grid --out $(BASE_FLOORPLAN)/grid.def
-	rm $(BASE_FLOORPLAN)/base_2_1_floorplan.def $(BASE_FLOORPLAN)/base_2_floorplan.def
+	    echo "read_db $(BASE_RESULTS)/$$stage.odb; write_def $$scratch/base_$$stage.def" > $$scratch/write_def.tcl; \
+	    $(LAYOUT_SHELL) $$scratch/write_def.tcl > $$scratch/write_def.log 2>&1 \
+	    || { tail -20 $$scratch/write_def.log; exit 1; }; done; \
+	python3 scripts/floorplan_def.py --def $$scratch/base_2_1_floorplan.def --keep floorplan --macros 32 \
+	    --out $$scratch/floorplan.def && \
+	python3 scripts/floorplan_def.py --def $$scratch/base_2_floorplan.def --keep grid --out $$scratch/grid.def && \
+	mv $$scratch/floorplan.def $$scratch/grid.def $(BASE_FLOORPLAN)/ && mv $$scratch/write_def.log $(BASE_FLOORPLAN)/ && \
+	rm -rf $$scratch
 
 $(STAMPS)/floorplan: base-floorplan
 else
@@ -577,10 +581,11 @@ CI_BASE_STEPS := check-flow layout-figures ci-early checks equiv scan-sim xcheck
 CI_LP_STEPS := check-flow checks equiv scan-sim xcheck
 # The change levels' lock, design and bench, each on its patched copy, then the base revision's change on the
 # database that CI routes, with the paths through it, the checks, equivalence and the scan shift.
-CI_ECO_STEPS := final change-paths checks equiv equiv-change-selftest scan-sim
+CI_ECO_STEPS := final ci-early change-paths checks equiv equiv-change-selftest scan-sim
 
 .PHONY: ci ci-signoff ci-early ci-signoff-final ci-floorplan ci-chains ci-base ci-power-recovery ci-lp-figures \
-    ci-lp-checks ci-benches ci-signoff-eco ci-base-floorplan ci-lp-synth
+    ci-lp-checks ci-benches ci-signoff-eco ci-base-floorplan ci-lp-synth ci-lp-layout ci-lp-early \
+    ci-early-synth
 
 # Run steps in turn under one name, each timed, and stop at the first that fails.
 define ci_sequence
@@ -613,9 +618,17 @@ ci-base:
 	$(call ci_sequence,base revision,layout-base $(CI_BASE_STEPS))
 	$(call ci_sequence,change level eco1,$(CI_ECO_STEPS),REVISION=eco1)
 
+# The early sign-off reads the placed design while the layout goes on from it.
 ci-power-recovery:
+	$(call ci_sequence,power-recovery revision,place,REVISION=final_lp)
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-lp-layout ci-lp-early
+
+ci-lp-layout:
 	$(call ci_sequence,power-recovery revision,layout-final_lp)
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-lp-figures ci-lp-checks
+
+ci-lp-early:
+	$(call ci_sequence,power-recovery revision,ci-early,REVISION=final_lp)
 
 ci-lp-figures:
 	$(call ci_sequence,power-recovery revision,layout-figures,REVISION=final_lp)
@@ -625,6 +638,8 @@ ci-lp-checks:
 
 ci-benches:
 	$(call ci_sequence,sources,ci-signoff ci-signoff-final ci-signoff-eco)
+	for level in final final_eco1; do $(call ci_sequence,revision $$level,synth ci-early-synth,REVISION=$$level) \
+	    || exit 1; done
 
 ci:
 	@export CI_START=$$(date +%s); passed=0; failed=0; left=" $(CI_STEPS)"; for step in $(CI_STEPS); do \
@@ -646,8 +661,16 @@ endef
 ci-signoff:
 	$(call signoff_checks,--only $(CI_SIGNOFF_CHECKS),$(SIGNOFF_OUT)/$(SIGNOFF_NAME)_ci)
 
+# The early sign-off of each level: a laid-out level on its placed design, a change level on its changed routed
+# design (its placement is its parent's, whose netlist lacks the change), and a level that CI doesn't lay out on its
+# synthesized netlist, where taps are not judged.
+CI_EARLY_INPUT := $(if $(ECO_LEVEL),$(FINAL)/pzu.def,$(PLACE)/pzu.def)
+
 ci-early:
-	$(call signoff_checks,--early $(PLACE)/pzu.def,$(SIGNOFF_OUT)/$(SIGNOFF_NAME)_early)
+	$(call signoff_checks,--early $(CI_EARLY_INPUT),$(SIGNOFF_OUT)/$(SIGNOFF_NAME)_early)
+
+ci-early-synth: $(NETLIST)
+	$(call signoff_checks,--early $(NETLIST),$(SIGNOFF_OUT)/$(SIGNOFF_NAME)_early)
 
 # Figures of the routed layout that the sign-off does not give: utilization, SLVT share, track use over the macro
 # columns, and the final stage's hold at the macro inputs, clock arrivals and skew at both corners. Then pictures.
