@@ -134,10 +134,35 @@ $(NETLIST): $(STAMPS)/synth
 	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" RTL_FILES="$(RTL_FILES)" $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
 	grep -E "^(cells|registers|area|worst slack)" $(BUILD)/synth/synth.log
 
+# Levels laid out from now on time their reports and ECOs on the sign-off's port conditions, with margins for the
+# sign-off's extraction (flow/signoff_timing.tcl). The released levels keep it off, so that their databases rebuild
+# as released. A level joins by adding its name to the list, and make SIGNOFF_TIMING=1 turns it on for one run.
+SIGNOFF_TIMING_LEVELS :=
+SIGNOFF_TIMING ?= $(if $(filter $(SIGNOFF_TIMING_LEVELS),$(REVISION)),1,0)
+
+# Extraction margins in ps by net class: the sign-off's extraction against the flow's on release 2.0's final_lp
+# layout (run r29), taken at the 99th percentile of what each class costs hold at the fast corner and setup at the
+# slow corner, rounded up to 0.5 ps. Setup loses nothing on signal and other clock nets, since the sign-off reads
+# them faster.
+SIGNOFF_MARGIN_GATED_CLOCK_FAST ?= 5.0
+SIGNOFF_MARGIN_CLOCK_FAST ?= 2.0
+SIGNOFF_MARGIN_SIGNAL_FAST ?= 2.0
+SIGNOFF_MARGIN_PORT_FAST ?= 1.5
+SIGNOFF_MARGIN_GATED_CLOCK_SLOW ?= 2.5
+SIGNOFF_MARGIN_CLOCK_SLOW ?= 0
+SIGNOFF_MARGIN_SIGNAL_SLOW ?= 0
+SIGNOFF_MARGIN_PORT_SLOW ?= 4.0
+SIGNOFF_MARGIN_NAMES := GATED_CLOCK_FAST CLOCK_FAST SIGNAL_FAST PORT_FAST GATED_CLOCK_SLOW CLOCK_SLOW SIGNAL_SLOW PORT_SLOW
+ifeq ($(SIGNOFF_TIMING),1)
+SIGNOFF_MARGIN_ENV := $(foreach name,$(SIGNOFF_MARGIN_NAMES),SIGNOFF_MARGIN_$(name)=$(SIGNOFF_MARGIN_$(name)))
+SIGNOFF_TIMING_ENV := SIGNOFF_TIMING_TCL=flow/signoff_timing.tcl $(SIGNOFF_MARGIN_ENV)
+SIGNOFF_TIMING_TCL := flow/signoff_timing.tcl
+endif
+
 # Time a saved stage at each corner, one session a corner as the sign-off does.
 define stage_timing
 	mkdir -p $(1)
-	for corner in slow fast; do PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(1) STAGE_DB=$(2) PARASITICS=$(3) \
+	for corner in slow fast; do PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(1) STAGE_DB=$(2) PARASITICS=$(3)$(if $(SIGNOFF_TIMING_ENV), $(SIGNOFF_TIMING_ENV)) \
 	    TIMING_CORNER=$$corner $(LAYOUT_SHELL) flow/stage_report.tcl > $(1)/report_$$corner.log 2>&1 \
 	    || { tail -20 $(1)/report_$$corner.log; exit 1; }; grep -h "^stage_report\|^clock_report" $(1)/report_$$corner.log; done
 endef
@@ -157,7 +182,7 @@ endef
 
 # Stage reports hang on the saved stage and on their own scripts, so that changing a report never reruns the flow.
 $(eval $(call content_stamp,report,flow/stage_report.tcl flow/clock_report.tcl flow/clock_arrival.tcl flow/corner_libraries.tcl \
-    constraints/func.sdc))
+    constraints/func.sdc$(if $(SIGNOFF_TIMING_TCL), $(SIGNOFF_TIMING_TCL))))
 
 # The stages of a revision. A change level is laid out by its metal-only change alone (below).
 ifeq ($(ECO_LEVEL),)
@@ -256,6 +281,11 @@ route: $(ROUTE)/pzu.def $(ROUTE)/report_fast.log
 # The power-recovery level adds 6 ps of hold margin below the egress head gate at the fast corner, since the
 # sign-off's extraction reads that branch 3.5 to 4.4 ps later than the layout tool's (run r25).
 ECO_HOLD_MARGIN_TCL := $(if $(filter final_lp,$(REVISION)),flow/egress_hold_margin.tcl)
+# With the sign-off's timing, the fast-corner hold ECO takes its port conditions and the margins by net class
+# instead, which cover the egress branch too.
+ifeq ($(SIGNOFF_TIMING),1)
+ECO_HOLD_MARGIN_TCL := $(SIGNOFF_TIMING_TCL)
+endif
 
 # The power-recovery revision's hold ECOs left its slow corner 18.6 ps short on the landing stage's conversion paths
 # (run r26), so a setup ECO with a 10 ps margin follows them there, and the fast-corner hold ECO once more.
@@ -294,7 +324,7 @@ route-eco:
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb $(ECO_SCAN_POLARITY) > $(ROUTE)/eco_scan_polarity.log 2>&1 \
 	    || { tail -20 $(ROUTE)/eco_scan_polarity.log; exit 1; }; grep "^eco_scan_polarity" $(ROUTE)/eco_scan_polarity.log
 	for corner in $(ECO_CORNERS); do PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=$$corner \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL)$(if $(SIGNOFF_MARGIN_ENV), $(SIGNOFF_MARGIN_ENV)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    $(ECO_HOLD) > $(ROUTE)/eco_$$corner.log 2>&1 \
 	    || { tail -20 $(ROUTE)/eco_$$corner.log; exit 1; }; grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_$$corner.log | tail -3; done
 ifneq ($(ECO_SETUP_MARGIN),)
@@ -302,7 +332,7 @@ ifneq ($(ECO_SETUP_MARGIN),)
 	    DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ECO_HOLD) > $(ROUTE)/eco_setup.log 2>&1 \
 	    || { tail -20 $(ROUTE)/eco_setup.log; exit 1; }; grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_setup.log | tail -3
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ECO_HOLD) \
+	    ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL)$(if $(SIGNOFF_MARGIN_ENV), $(SIGNOFF_MARGIN_ENV)) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ECO_HOLD) \
 	    > $(ROUTE)/eco_fast_after_setup.log 2>&1 || { tail -20 $(ROUTE)/eco_fast_after_setup.log; exit 1; }; \
 	    grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_fast_after_setup.log | tail -3
 endif
@@ -759,7 +789,7 @@ worst-paths: $(RESULTS)/6_final.odb
 	    spef=$(SIGNOFF_SPEF)/$$(test $$corner = slow && echo SS || echo FF).spef; \
 	    test -f $$spef || { echo "worst-paths: no sign-off extraction $$spef"; exit 1; }; \
 	    PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DB=$(RESULTS)/6_final.odb TIMING_SPEF=$$spef TIMING_CORNER=$$corner \
-	    TIMING_SDC=constraints/$$mode.sdc TIMING_REPORT=$(WORST)/$$session.rpt $(CHECK_SHELL) flow/worst_paths.tcl \
+	    TIMING_SDC=constraints/$$mode.sdc TIMING_REPORT=$(WORST)/$$session.rpt$(if $(SIGNOFF_TIMING_ENV), $(SIGNOFF_TIMING_ENV)) $(CHECK_SHELL) flow/worst_paths.tcl \
 	    > $(WORST)/$$session.log 2>&1 || { tail -20 $(WORST)/$$session.log; exit 1; }; \
 	    grep -h "^worst_paths" $(WORST)/$$session.log; done
 

@@ -9,13 +9,30 @@ source [file join [file dirname [info script]] corner_libraries.tcl]
 read_corner_libraries $platform $corner
 read_db $::env(STAGE_DB)
 
+# With the sign-off's port conditions, a routed design is extracted ahead of the constraints, so that the port
+# budgets count from a reference register on extracted wires.
+set signoff_timing [expr {[info exists ::env(SIGNOFF_TIMING_TCL)] && $::env(SIGNOFF_TIMING_TCL) ne ""}]
+set extracted 0
+if {$signoff_timing && $::env(PARASITICS) eq "extraction"} {
+    source $platform/setRC.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/pzu_$corner.spef
+    read_spef $out/pzu_$corner.spef
+    set extracted 1
+}
+
 # constraints behind the built tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+if {$signoff_timing} {
+    source $::env(SIGNOFF_TIMING_TCL)
+}
 source $platform/setRC.tcl
 
 # Extract a routed design, and estimate wires on a placed one.
-if {$::env(PARASITICS) eq "extraction"} {
+if {$extracted} {
+    puts "stage_report: $corner, extracted ahead of the constraints"
+} elseif {$::env(PARASITICS) eq "extraction"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/pzu_$corner.spef
     read_spef $out/pzu_$corner.spef

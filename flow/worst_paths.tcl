@@ -17,6 +17,9 @@ read_db $::env(TIMING_DB)
 read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
+if {[info exists ::env(SIGNOFF_TIMING_TCL)] && $::env(SIGNOFF_TIMING_TCL) ne ""} {
+    source $::env(SIGNOFF_TIMING_TCL)
+}
 
 proc ps {seconds} {
     sta::time_sta_ui $seconds
