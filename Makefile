@@ -702,6 +702,18 @@ ci-early:
 ci-early-synth: $(NETLIST)
 	$(call signoff_checks,--early $(NETLIST),$(SIGNOFF_OUT)/$(SIGNOFF_NAME)_early)
 
+# The sign-off's timing must refuse a negative margin, here the port margin at the fast corner.
+.PHONY: signoff-timing-selftest
+
+signoff-timing-selftest: $(FINAL_VIEWS)
+	mkdir -p $(SELFTEST)
+	! env $(foreach name,$(SIGNOFF_MARGIN_NAMES),SIGNOFF_MARGIN_$(name)=$(SIGNOFF_MARGIN_$(name))) SIGNOFF_MARGIN_PORT_FAST=-1.5 \
+	    SIGNOFF_TIMING_TCL=flow/signoff_timing.tcl PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DB=$(RESULTS)/6_final.odb \
+	    TIMING_SPEF=$(FINAL)/pzu_fast.spef TIMING_CORNER=fast TIMING_SDC=constraints/func.sdc \
+	    TIMING_REPORT=$(SELFTEST)/signoff_timing.rpt $(CHECK_SHELL) flow/worst_paths.tcl > $(SELFTEST)/signoff_timing.log 2>&1
+	grep -q "SIGNOFF_MARGIN_PORT_FAST must be a margin in ps" $(SELFTEST)/signoff_timing.log
+	@echo "signoff-timing-selftest: the sign-off's timing refused a port margin of -1.5 ps"
+
 # Figures of the routed layout that the sign-off does not give: utilization, SLVT share, track use over the macro
 # columns, and the final stage's hold at the macro inputs, clock arrivals and skew at both corners. Then pictures.
 FIGURES := $(BUILD)/figures

@@ -799,6 +799,60 @@ output buffer in the same cycle, so its 364 ps include the buffer's head select 
 credit return. In ``shift``, every port has 2.0 ns in and out. SLVT cells are held to
 35% of the cells, and LVT is free.
 
+Flow timing against the sign-off
+--------------------------------
+
+The layout tool's timer and extraction read a routed layout differently from the
+sign-off's, so a repair or ECO target can mean less at the sign-off than in the flow. With
+``make SIGNOFF_TIMING=1``, or for every level named in ``SIGNOFF_TIMING_LEVELS``, the
+final report, the worst paths and the fast-corner hold ECO time the layout on the
+sign-off's port conditions and add margins for the sign-off's extraction. Levels laid out
+from now on take these settings, starting with the 1,500 MHz speed grade. None of the
+released levels (``base``, ``final``, ``eco1``, ``final_eco1``, ``final_lp``) takes
+them, and their databases rebuild as released.
+
+The port conditions differ in three ways, and you can see each on the ``final_lp``
+layout of release 2.0 (run r29):
+
+* The layout tool times an output delay from its reference register at the opposite edge
+  of that register's clock window, with credit for the shared clock path. The sign-off
+  takes it at the same edge as the data, without credit. Every output reads 22 to 38 ps
+  thinner in the flow, for setup at the slow corner and for hold at the fast corner.
+* The flow's sessions read the constraints before the extraction, so the reference
+  register is chosen without wires. The sign-off chooses it on extracted wires.
+* Drivers and loads are the same (``BUFx4_ASAP7_75t_L`` and 4 fF), and the two timers
+  differ by under 0.5 ps on the driver's delay.
+
+With the switch on, ``flow/signoff_timing.tcl`` picks each clock's reference register on
+extracted wires and states every port delay again as a number at the sign-off's edge. The
+extraction margins below are then added, the clock and signal margins as uncertainty at
+the register clock pins and the port margin on the port delays. Each is the 99th
+percentile of what that net class costs the check at that corner, rounded up to 0.5 ps.
+Setup loses nothing on signal and other clock nets, since the sign-off reads them faster.
+
+.. list-table:: Extraction margins (make variables ``SIGNOFF_MARGIN_*``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Net class
+     - Hold, fast corner
+     - Setup, slow corner
+   * - Clock nets below clock gates (``GATED_CLOCK``)
+     - 5.0 ps
+     - 2.5 ps
+   * - Other clock nets (``CLOCK``)
+     - 2.0 ps
+     - 0
+   * - Signal nets (``SIGNAL``)
+     - 2.0 ps
+     - 0
+   * - Port nets (``PORT``)
+     - 1.5 ps
+     - 4.0 ps
+
+The slow-corner ECO sessions and the repairs of the tree and routing stages do not take
+these settings yet.
+
 
 Sizing parameter
 ================

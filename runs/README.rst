@@ -307,3 +307,13 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 0
      - 13,230 eco1, 14,045 final_lp
      - r28_release_2_0.rst
+   * - r29
+     - b41f1e4 (run r28's final_lp layout)
+     - flow timing of final_lp against the sign-off's: port conditions and extraction by net class, no new layout
+     - +3.6 (flow), +1.7 with margins
+     - 0
+     - +3.5 at FF (flow), -4.2 with margins
+     - n/a
+     - n/a
+     - 14,045
+     - r29_flow_signoff_timing.rst
