@@ -705,8 +705,9 @@ ci-early-synth: $(NETLIST)
 # The sign-off's timing must refuse a negative margin, here the port margin at the fast corner.
 .PHONY: signoff-timing-selftest
 
-signoff-timing-selftest: $(FINAL_VIEWS)
+signoff-timing-selftest: $(RESULTS)/6_final.odb
 	mkdir -p $(SELFTEST)
+	test -f $(FINAL)/pzu_fast.spef || { echo "signoff-timing-selftest: no extraction $(FINAL)/pzu_fast.spef"; exit 1; }
 	! env $(foreach name,$(SIGNOFF_MARGIN_NAMES),SIGNOFF_MARGIN_$(name)=$(SIGNOFF_MARGIN_$(name))) SIGNOFF_MARGIN_PORT_FAST=-1.5 \
 	    SIGNOFF_TIMING_TCL=flow/signoff_timing.tcl PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DB=$(RESULTS)/6_final.odb \
 	    TIMING_SPEF=$(FINAL)/pzu_fast.spef TIMING_CORNER=fast TIMING_SDC=constraints/func.sdc \

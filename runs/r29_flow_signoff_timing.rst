@@ -148,8 +148,9 @@ of a new level repairs them to its own 3 ps above that. With the switch off,
 SPEF files and every report line exactly as run r28, and ``make -n`` gave the same
 commands before and after the change for ``final``, ``route-eco`` and ``worst-paths`` of
 all five released levels (the report stamp lists no new file). A port margin of -1.5 ps
-stopped the session (``SIGNOFF_MARGIN_PORT_FAST must be a margin in ps``), which
-``make signoff-timing-selftest`` checks.
+stopped the session (``SIGNOFF_MARGIN_PORT_FAST must be a margin in ps``), and
+``make REVISION=final_lp signoff-timing-selftest`` on the r28 database reported that
+refusal.
 
 Not checked
 ===========
@@ -159,6 +160,5 @@ Not checked
 * The slow-corner hold and setup ECOs and the repairs after the tree and in routing do not
   take the settings, since that needs a change to the ECO script that every released
   level runs.
-* The margins rest on one layout. ``make signoff-timing-selftest`` was run by its commands
-  here, not through make, since the build folder held no level.
+* The margins rest on one layout.
 * The TT corner was not compared.
