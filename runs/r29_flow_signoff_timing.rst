@@ -160,5 +160,7 @@ Not checked
 * The slow-corner hold and setup ECOs and the repairs after the tree and in routing do not
   take the settings, since that needs a change to the ECO script that every released
   level runs.
-* The margins rest on one layout.
+* The margins rest on one layout. The four dumps of ``flow/extraction_dump.tcl`` were
+  compared by short scripts outside the project, and no make target writes the margin
+  table yet.
 * The TT corner was not compared.
