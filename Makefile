@@ -567,6 +567,9 @@ endif
 # scan shift through every chain, unknowns after reset, equivalence with the RTL
 include tools/verify.mk
 
+# property proofs on gather control
+include tools/proofs.mk
+
 .PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest equiv equiv-synth equiv-selftest
 
 scan-sim: $(SCAN_NETLIST) $(CTS)/scan_chains.txt $(VERIFY)/cells.v
