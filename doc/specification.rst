@@ -402,6 +402,26 @@ is loaded ahead, so the boundary costs no cycle. Releasing at issue is safe beca
 last beat's reads take place at the next edge, and a write of the next operation reaches
 the array no earlier than three edges after the sequencer sees the release.
 
+Property proofs
+---------------
+
+Some changes to gather control alter nothing that the ports, the registers or a macro pin
+in use can show, so no testbench run can catch them. Each such change is answered by a
+proof that the unit and a copy with the change agree at every output that counts, for
+every sequence of inputs at the unit's ports after a reset of two edges, with ``scan_en``
+low. Registers that the reset leaves unset power up alike in both copies. The proofs use
+two rules:
+
+* A read row counts only while its read enable is high, because a macro reads at E5 only
+  where gather control set that bank's enable at E4. A proof of a change to the read rows
+  compares ``rd_row`` of each bank only in cycles in which ``rd_en`` of that bank is high.
+* Every other output counts in every cycle, reset cycles included, so a changed reset
+  value must never reach one.
+
+``make proofs`` runs every proof and fails unless each one is proved, and
+``make proofs-selftest`` shows each proof failing on a change that does reach an output.
+The cases and their results are recorded in Gather control proofs, in the tests.
+
 
 Register block
 ==============
