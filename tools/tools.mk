@@ -10,7 +10,7 @@ ECO_SCAN_POLARITY = $(LAYOUT_SHELL) tools/eco_scan_polarity.tcl
 ECO_METAL = $(LAYOUT_SHELL) tools/eco_metal.tcl
 
 # Stop early where a machine tool is absent, since none of them comes from a registry.
-MACHINE_TOOLS = signoff gatesyn laypnr poppy eqcheck openroad verilator
+MACHINE_TOOLS = signoff gatesyn laypnr poppy eqcheck openroad verilator yosys sby yosys-smtbmc z3
 
 .PHONY: tools-present
 
