@@ -602,23 +602,24 @@ equiv-change-selftest: $(NETLIST) $(LAYOUT_NETLIST)
 # mutants and coverage, and the constraints and taps of the placed design.
 # After the base floorplan, which both layouts start from, three chains run side by side: the base revision's layout,
 # its checks and metal-only change 1 on it; the power-recovery revision's layout and its checks; and the sign-off's
-# checks of every level's sources. The power-recovery layout is the longest chain, so the others wait on nothing.
+# checks of every level's sources, the early sign-off of the two levels that CI doesn't lay out, and the property
+# proofs. The power-recovery layout is the longest chain, so the others wait on nothing.
 # Each step prints its time and its start, counted from the start of CI.
 CI_STEPS := ci-floorplan ci-chains
 SIGNOFF_OUT := build/signoff
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_FINAL_SIGNOFF_CHECKS := lock,design,bench
-CI_BASE_STEPS := check-flow layout-figures ci-early checks equiv scan-sim xcheck
+CI_BASE_STEPS := check-flow layout-figures checks equiv scan-sim xcheck
 # Within CI's half hour the power-recovery revision is laid out beside the base revision, in place of the release
 # 1.0 final revision, whose layout make signoff-1.0 judges. Its figures and pictures run beside its other checks.
 CI_LP_STEPS := check-flow checks equiv scan-sim xcheck
 # The change levels' lock, design and bench, each on its patched copy, then the base revision's change on the
 # database that CI routes, with the paths through it, the checks, equivalence and the scan shift.
-CI_ECO_STEPS := final ci-early change-paths checks equiv equiv-change-selftest scan-sim
+CI_ECO_STEPS := change-paths checks equiv equiv-change-selftest scan-sim
 
 .PHONY: ci ci-signoff ci-early ci-signoff-final ci-floorplan ci-chains ci-base ci-power-recovery ci-lp-figures \
     ci-lp-checks ci-benches ci-signoff-eco ci-base-floorplan ci-lp-synth ci-lp-layout ci-lp-early \
-    ci-early-synth
+    ci-early-synth ci-base-layout ci-base-early ci-eco-checks ci-eco-early
 
 # Run steps in turn under one name, each timed, and stop at the first that fails.
 define ci_sequence
@@ -647,9 +648,24 @@ ci-lp-synth:
 ci-chains:
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci-base ci-power-recovery ci-benches
 
+# Each early sign-off reads its design while the layout or the checks go on beside it.
 ci-base:
+	$(call ci_sequence,base revision,place)
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-base-layout ci-base-early
+
+ci-base-layout:
 	$(call ci_sequence,base revision,layout-base $(CI_BASE_STEPS))
+	$(call ci_sequence,change level eco1,final,REVISION=eco1)
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-eco-checks ci-eco-early
+
+ci-base-early:
+	$(call ci_sequence,base revision,ci-early)
+
+ci-eco-checks:
 	$(call ci_sequence,change level eco1,$(CI_ECO_STEPS),REVISION=eco1)
+
+ci-eco-early:
+	$(call ci_sequence,change level eco1,ci-early,REVISION=eco1)
 
 # The early sign-off reads the placed design while the layout goes on from it.
 ci-power-recovery:
@@ -670,7 +686,7 @@ ci-lp-checks:
 	$(call ci_sequence,power-recovery revision,$(CI_LP_STEPS),REVISION=final_lp)
 
 ci-benches:
-	$(call ci_sequence,sources,ci-signoff ci-signoff-final ci-signoff-eco)
+	$(call ci_sequence,sources,ci-signoff ci-signoff-final ci-signoff-eco proofs proofs-selftest)
 	for level in final final_eco1; do $(call ci_sequence,revision $$level,synth ci-early-synth,REVISION=$$level) \
 	    || exit 1; done
 
