@@ -1340,11 +1340,21 @@ What stays
 ----------
 
 The function, REVISION (0x0000_0102), ports, pins, outline, port budgets and scan ports
-are those of ``pzu_final_eco1``. The level runs the final revision's testbench, reference
-model and cases with change 1, as released in 1.1, with no bench patch of its own. A gate
-enabled by the wrong bank, inverted or held off must fail that bench as a sign-off fault,
-and so must the six edits of change 1's logic. A gate held on changes only the power. The
-level's measured power, hold, lead and utilization are in the run record of its sign-off.
+are those of ``pzu_final_eco1``. The level runs the final revision's testbench,
+reference model and cases with change 1, as released in 1.1. Its bench patch adds a
+clock check that the sign-off configuration lists with the macro's model and that is
+bound into every macro. The check judges each macro clock edge by the rule of the table
+Gates of a macro. Every ``wclk`` and ``rclk`` edge must come at a rising edge of
+``clk``. A ``wclk`` edge with ``wen_in`` low must follow a write exactly one cycle
+earlier, a write must be followed by a ``wclk`` edge in the next cycle, and an ``rclk``
+edge must come with ``ren_in`` high. The macro sees no core clock, so the check takes
+the period from the run's ``period_ns`` and the phase from the first macro clock edge
+that it judges. It judges edges from the eighth core cycle on, after the reset at the
+start of the run has cleared the enables. A gate enabled by the wrong bank, inverted or
+held off must fail that bench as a sign-off fault, and so must the six edits of change
+1's logic. A gate held on, or clocked on the falling edge, fails the check in every run.
+The level's measured power, hold, lead and utilization are in the run record of its
+sign-off.
 
 Power and IR drop rest on the macro's typical-only model and are estimates. A compiled
 SRAM with chip enables draws much less clock power when idle than this model charges, so

@@ -82,10 +82,21 @@ sources are those of ``final_eco1`` patched once more.
        revision
      - ``signoff/pzu_final_lp.toml``
 
-``final_lp/01_rtl.patch`` adds the macro clock gate wrapper, the two gates in each SRAM
-wrapper, ``scan_en`` into each bank, and the gate wrapper in the design file's list of
-sources. The level has no bench patch of its own, so it runs the bench of ``final_eco1``
-unchanged. ``make REVISION=final_lp final`` brings the base revision's floorplan up to
-date and writes the layout under ``build/pzu_final_lp``. Its frozen table is checked
-against the final revision's release 1.0 DEF (``build/pzu_final/final/pzu.def``), which
-``make REVISION=final final`` builds.
+.. list-table:: Patches of the power-recovery level, applied in name order
+   :header-rows: 1
+
+   * - Patch
+     - Contents
+   * - ``final_lp/01_rtl.patch``
+     - the macro clock gate wrapper, the two gates in each SRAM wrapper, ``scan_en`` into
+       each bank, and the gate wrapper in the design file's list of sources
+   * - ``final_lp/02_bench.patch``
+     - the macro clock check (``tb/pzu_macro_clock_check.sv``), which the level's sign-off
+       configuration lists with the macro's model, so that every simulation of the bench
+       binds it into each macro
+
+The rest of the level's bench, model and cases are those of ``final_eco1``. The sign-off's
+faults of the level patch its RTL after both patches. ``make REVISION=final_lp final``
+brings the base revision's floorplan up to date and writes the layout under
+``build/pzu_final_lp``. Its frozen table is checked against the final revision's release
+1.0 DEF (``build/pzu_final/final/pzu.def``), which ``make REVISION=final final`` builds.
