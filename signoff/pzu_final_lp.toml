@@ -32,10 +32,11 @@ figure = "die_height_um"
 min = 245.69
 max = 245.71
 
-# staging-buffer bank: the kit's model has other ports than its LEF
+# staging-buffer bank: the kit's model has other ports than its LEF; the clock check, which the level's bench patch
+# adds, is bound into every macro and judges each macro clock edge against its gate's rule
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
+model = ["tb/models/fakeregfile_64x64.sv", "build/pzu_final_lp/src/tb/pzu_macro_clock_check.sv"]
 
 # scan chains are stitched in layout
 [[inserted]]
