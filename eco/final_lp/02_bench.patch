@@ -1,13 +1,14 @@
 diff -ruN a/tb/pzu_macro_clock_check.sv b/tb/pzu_macro_clock_check.sv
 --- a/tb/pzu_macro_clock_check.sv
 +++ b/tb/pzu_macro_clock_check.sv
-@@ -0,0 +1,95 @@
+@@ -0,0 +1,98 @@
 +// Staging macro clock check
 +
 +`timescale 1ns/1ps
 +
 +package pzu_macro_clock_phase;
 +  realtime first_edge = -1.0;
++  string first_pin;
 +endpackage
 +
 +module pzu_macro_clock_check (
@@ -51,16 +52,18 @@ diff -ruN a/tb/pzu_macro_clock_check.sv b/tb/pzu_macro_clock_check.sv
 +    return period_ns > 0.0 && $realtime >= ARMING_CYCLES * period_ns;
 +  endfunction
 +
-+  // Check that an edge comes with a rising core clock edge
-+  // The first edge after arming, of any macro pin, sets the phase for all of them.
++  // Check that an edge comes a whole number of cycles after the first judged edge
++  // The first edge after arming, of any macro pin, sets the phase for all of them, so the message names both.
 +  function automatic void check_phase(string pin);
 +    real cycles;
 +    if (pzu_macro_clock_phase::first_edge < 0.0) begin
 +      pzu_macro_clock_phase::first_edge = $realtime;
++      pzu_macro_clock_phase::first_pin = {place, " ", pin};
 +    end
 +    cycles = ($realtime - pzu_macro_clock_phase::first_edge) / period_ns;
 +    if (cycles - $floor(cycles + 0.5) > PHASE_TOLERANCE || $floor(cycles + 0.5) - cycles > PHASE_TOLERANCE) begin
-+      report({pin, " edge away from the rising core clock edges"});
++      report($sformatf("%s edge off the phase of the first judged edge (%s at %0.3f ns)", pin,
++                       pzu_macro_clock_phase::first_pin, pzu_macro_clock_phase::first_edge));
 +    end
 +  endfunction
 +
