@@ -611,15 +611,18 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_FINAL_SIGNOFF_CHECKS := lock,design,bench
 CI_BASE_STEPS := check-flow layout-figures checks equiv scan-sim xcheck
 # Within CI's half hour the power-recovery revision is laid out beside the base revision, in place of the release
-# 1.0 final revision, whose layout make signoff-1.0 judges. Its figures and pictures run beside its other checks.
-CI_LP_STEPS := check-flow checks equiv scan-sim xcheck
+# 1.0 final revision, whose layout make signoff-1.0 judges. Its figures and pictures, its checks, and the steps on
+# its netlist run side by side.
+CI_LP_STEPS := check-flow checks
+CI_LP_NETLIST_STEPS := equiv scan-sim xcheck
 # The change levels' lock, design and bench, each on its patched copy, then the base revision's change on the
 # database that CI routes, with the paths through it, the checks, equivalence and the scan shift.
 CI_ECO_STEPS := change-paths checks equiv equiv-change-selftest scan-sim
 
 .PHONY: ci ci-signoff ci-early ci-signoff-final ci-floorplan ci-chains ci-base ci-power-recovery ci-lp-figures \
     ci-lp-checks ci-benches ci-signoff-eco ci-base-floorplan ci-lp-synth ci-lp-layout ci-lp-early \
-    ci-early-synth ci-base-layout ci-base-early ci-eco-checks ci-eco-early
+    ci-early-synth ci-base-layout ci-base-early ci-eco-checks ci-eco-early \
+    ci-lp-netlist
 
 # Run steps in turn under one name, each timed, and stop at the first that fails.
 define ci_sequence
@@ -674,7 +677,7 @@ ci-power-recovery:
 
 ci-lp-layout:
 	$(call ci_sequence,power-recovery revision,layout-final_lp)
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-lp-figures ci-lp-checks
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-lp-figures ci-lp-checks ci-lp-netlist
 
 ci-lp-early:
 	$(call ci_sequence,power-recovery revision,ci-early,REVISION=final_lp)
@@ -684,6 +687,9 @@ ci-lp-figures:
 
 ci-lp-checks:
 	$(call ci_sequence,power-recovery revision,$(CI_LP_STEPS),REVISION=final_lp)
+
+ci-lp-netlist:
+	$(call ci_sequence,power-recovery revision,$(CI_LP_NETLIST_STEPS),REVISION=final_lp)
 
 ci-benches:
 	$(call ci_sequence,sources,ci-signoff ci-signoff-final ci-signoff-eco proofs proofs-selftest)

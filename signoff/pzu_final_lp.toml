@@ -82,8 +82,7 @@ figure = "bench_first_beat_cycles"
 max = 11
 
 # Deliberate test bugs, each planted in a copy of the project as a patch of the level's RTL that make applies after
-# the level's own; the bench must fail on each. A gate held on changes only the power figure, which the run record
-# compares macro by macro.
+# the level's own; the bench must fail on each. A gate held on draws only power, and the macro clock check fails it.
 
 # read gate of each bank enabled by the next bank's read enable
 [[fault]]
@@ -112,6 +111,18 @@ fails = "bench"
 # read gate held off
 [[fault]]
 patch = "tests/faults/read_gate_off.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
+
+# write gate held on, which the macro clock check sees as an edge without a write
+[[fault]]
+patch = "tests/faults/write_gate_on.patch"
+build = "make REVISION=final_lp source"
+fails = "bench"
+
+# read gate held on, which the macro clock check sees as an edge without a read
+[[fault]]
+patch = "tests/faults/read_gate_on.patch"
 build = "make REVISION=final_lp source"
 fails = "bench"
 
