@@ -296,9 +296,10 @@ run that must show that it holds. Run results are recorded in runs/.
      - The write gate is enabled by the registered write enable or by ``wrote_q``, which
        holds it for one cycle, so it also passes the edge after each write. The edge
        before a write is then the previous cycle's or one with the enable low.
-     - The locked bench on the level's RTL and netlists, and the sign-off fault whose write
-       gate takes the write enable alone (runs widths and fxp_round then fxp_sat report the
-       repeated write).
+     - The level's bench on its RTL and netlists, and the sign-off fault whose write gate
+       takes the write enable alone. Since release 2.1 the macro clock check fails that
+       fault in every run, and it also fails a write clock edge off the core clock's rising
+       edge or outside a write cycle and the cycle after it (run r30).
    * - P2
      - With the gates in the SRAM wrapper each macro clock pin hangs on a gate's output.
        The release 1.1 detach step stops because a macro clock pin is not on ``clk``, and
@@ -341,7 +342,8 @@ run that must show that it holds. Run results are recorded in runs/.
      - low
      - Faults for the write gate without the extra edge, a read gate on the inverted
        enable and one on the neighbouring bank's enable; P1 names the first.
-     - The sign-off faults check (11 of 11 caught).
+     - The sign-off faults check (11 of 11 caught in run r28; the gates held on were added
+       for release 2.1, run r30).
    * - P6
      - The tree step's clock groups take each macro's clock pins from the registers' query,
        which returns ``rclk`` alone. With a gate of its own on ``wclk`` one row away, the

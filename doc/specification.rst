@@ -1352,7 +1352,8 @@ the period from the run's ``period_ns`` and the phase from the first macro clock
 that it judges. It judges edges from the eighth core cycle on, after the reset at the
 start of the run has cleared the enables. A gate enabled by the wrong bank, inverted or
 held off must fail that bench as a sign-off fault, and so must the six edits of change
-1's logic. A gate held on, or clocked on the falling edge, fails the check in every run.
+1's logic. A gate held on, or clocked on the falling edge, fails the check in every run,
+and the sign-off plants a write gate and a read gate held on as faults too.
 The level's measured power, hold, lead and utilization are in the run record of its
 sign-off.
 

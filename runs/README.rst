@@ -308,7 +308,7 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 13,230 eco1, 14,045 final_lp
      - r28_release_2_0.rst
    * - r29
-     - b41f1e4 (run r28's final_lp layout)
+     - 66655be (run r28's final_lp layout)
      - flow timing of final_lp against the sign-off's: port conditions and extraction by net class, no new layout
      - +3.6 (flow), +1.7 with margins
      - 0
@@ -317,3 +317,13 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - n/a
      - 14,045
      - r29_flow_signoff_timing.rst
+   * - r31
+     - 016755b
+     - make ci in a clean clone as three chains, with the early sign-off on every level and the property proofs: 1,172 s (was 1,446 s at b60f319); base, eco1 and final_lp layouts byte for byte run r28's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - r31_ci_steps.rst
