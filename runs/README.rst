@@ -327,3 +327,13 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 0
      - n/a
      - r31_ci_steps.rst
+   * - r30
+     - 016755b (run r28's netlists and DEF)
+     - the sign-off's function group with the new bench on base, final and final_eco1, and final_lp's faults: every check passed, 28 of 30 and 20 of 20 mutants at every level, 13 of 13 faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r30_mutant_answers.rst
