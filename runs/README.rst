@@ -317,16 +317,6 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - n/a
      - 14,045
      - r29_flow_signoff_timing.rst
-   * - r31
-     - 016755b
-     - make ci in a clean clone as three chains, with the early sign-off on every level and the property proofs: 1,172 s (was 1,446 s at b60f319); base, eco1 and final_lp layouts byte for byte run r28's
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - 0
-     - n/a
-     - r31_ci_steps.rst
    * - r30
      - 016755b (run r28's netlists and DEF)
      - the sign-off's function group with the new bench on base, final and final_eco1, and final_lp's faults: every check passed, 28 of 30 and 20 of 20 mutants at every level, 13 of 13 faults
@@ -337,3 +327,13 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - n/a
      - n/a
      - r30_mutant_answers.rst
+   * - r31
+     - 016755b
+     - make ci in a clean clone as three chains, with the early sign-off on every level and the property proofs: 1,172 s (was 1,446 s at b60f319); base, eco1 and final_lp layouts byte for byte run r28's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - r31_ci_steps.rst
