@@ -23,6 +23,7 @@ def table(title, names, columns, reports):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", nargs=2, action="append", metavar=("LABEL", "REPORT_JSON"), required=True)
+    parser.add_argument("--differ", action="store_true", help="list only the figures that differ between reports")
     args = parser.parse_args()
     columns = []
     reports = []
@@ -37,6 +38,15 @@ def main():
         sys.exit(f"figure_table: no report holds {', '.join(missing)}")
     others = sorted(set().union(*reports) - set(POWER))
     print(f"..\n   Written by scripts/figure_table.py from the sign-off reports of {', '.join(columns)}.\n")
+
+    # Count every figure, and list those that differ between the reports.
+    if args.differ:
+        names = sorted(set().union(*reports))
+        differ = [name for name in names if len({repr(report.get(name)) for report in reports}) > 1]
+        print(f"{len(names)} figures, {len(names) - len(differ)} equal in every report, {len(differ)} differ.\n")
+        if differ:
+            print(table("Figures that differ", differ, columns, reports))
+        return
     print(table("Power at SS on the workload, mW (energy in nJ)", POWER, columns, reports))
     print()
     print(table("Every sign-off figure", others, columns, reports))
