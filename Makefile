@@ -740,6 +740,51 @@ signoff-timing-selftest: $(RESULTS)/6_final.odb
 	grep -q "SIGNOFF_MARGIN_PORT_FAST must be a margin in ps" $(SELFTEST)/signoff_timing.log
 	@echo "signoff-timing-selftest: the sign-off's timing refused a port margin of -1.5 ps"
 
+# The extraction margins by net class, from stage dumps of the routed database on the flow's extraction and on the
+# sign-off's at both corners, held to the SIGNOFF_MARGIN_* values above. Run it after whole-signoff. Like
+# worst-paths, it hangs on the routed database alone and only tests for the extractions, so it never reruns the flow.
+# The dumps are taken again on every run (about 30 s), because nothing here dates the sign-off's extraction.
+MARGINS := $(BUILD)/margins
+MARGIN_DUMPS := flow_slow flow_fast signoff_slow signoff_fast
+
+.PHONY: extraction-margins
+
+$(MARGINS)/%.log: $(RESULTS)/6_final.odb FORCE
+	mkdir -p $(MARGINS)
+	dump=$*; corner=$${dump#*_}; \
+	    spef=$$(if [ $${dump%_*} = flow ]; then echo $(FINAL)/pzu_$$corner.spef; \
+	    else echo $(SIGNOFF_SPEF)/$$(test $$corner = slow && echo SS || echo FF).spef; fi); \
+	    test -f $$spef || { echo "extraction-margins: no extraction $$spef"; exit 1; }; \
+	    echo "extraction-margins: $$dump from $$spef"; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DB=$(RESULTS)/6_final.odb TIMING_SPEF=$$spef TIMING_CORNER=$$corner \
+	    DUMP_FILE=$(MARGINS)/$$dump.stages DUMP_CLOCK_FILE=$(MARGINS)/$$dump.clocks \
+	    DUMP_PATH_FILE=$(MARGINS)/$$dump.paths $(CHECK_SHELL) flow/extraction_dump.tcl > $@.part 2>&1 \
+	    || { tail -20 $@.part; exit 1; }
+	grep "^extraction_dump" $@.part
+	test $$(grep -c "^extraction_dump: .* written to " $@.part) = 3
+	mv $@.part $@
+
+extraction-margins: $(foreach dump,$(MARGIN_DUMPS),$(MARGINS)/$(dump).log)
+	$(call report_to,python3 scripts/extraction_margins.py --dumps $(MARGINS) \
+	    $(foreach name,$(SIGNOFF_MARGIN_NAMES),--expect $(name)=$(SIGNOFF_MARGIN_$(name))),$(MARGINS)/table.txt)
+
+# The margin table must fail on an unparsed line, a missing net class and an empty dump, each in a copy of the dumps.
+MARGIN_FAULTS := unparsed missing_class empty
+
+.PHONY: extraction-margins-selftest
+
+extraction-margins-selftest: $(foreach dump,$(MARGIN_DUMPS),$(MARGINS)/$(dump).log)
+	for fault in $(MARGIN_FAULTS); do folder=$(SELFTEST)/margins_$$fault; rm -rf $$folder && mkdir -p $$folder; \
+	    cp $(MARGINS)/*.stages $(MARGINS)/*.clocks $(MARGINS)/*.paths $$folder/; done
+	sed -i '100s/\t/ /g' $(SELFTEST)/margins_unparsed/signoff_fast.stages
+	sed -i '/^port\t/d' $(SELFTEST)/margins_missing_class/*_slow.stages
+	sed -i '2,$$d' $(SELFTEST)/margins_empty/flow_fast.paths
+	for fault in "unparsed:unparsed line" "missing_class:no stage of class PORT" "empty:empty dump"; do \
+	    folder=$(SELFTEST)/margins_$${fault%%:*}; \
+	    ! python3 scripts/extraction_margins.py --dumps $$folder > $$folder.log 2>&1 || { cat $$folder.log; exit 1; }; \
+	    grep "FAIL.*$${fault#*:}" $$folder.log || { cat $$folder.log; exit 1; }; done
+	@echo "extraction-margins-selftest: the margin table failed on each of: $(MARGIN_FAULTS)"
+
 # Figures of the routed layout that the sign-off does not give: utilization, SLVT share, track use over the macro
 # columns, and the final stage's hold at the macro inputs, clock arrivals and skew at both corners. Then pictures.
 FIGURES := $(BUILD)/figures
