@@ -160,7 +160,26 @@ Not checked
 * The slow-corner hold and setup ECOs and the repairs after the tree and in routing do not
   take the settings, since that needs a change to the ECO script that every released
   level runs.
-* The margins rest on one layout. The four dumps of ``flow/extraction_dump.tcl`` were
-  compared by short scripts outside the project, and no make target writes the margin
-  table yet.
+* The margins rest on one layout. ``make REVISION=final_lp extraction-margins`` now takes
+  the four dumps of ``flow/extraction_dump.tcl`` and writes the margin table with
+  ``scripts/extraction_margins.py``, which compares the sign-off's 2,000 worst paths of
+  each corner with the flow's path to the same endpoint. On the r28 database and the
+  sign-off's extraction of run r28 it took 30 s and gave the percentiles and worst figures
+  of the table above, and every margin but one. The mean of the other clock nets at the
+  slow corner reads -0.9 ps on the early arrivals that its percentile uses (-1.0 on the
+  late ones). The column headed per stage holds means per register branch and per path.
+  The means per stage are -0.7 / -0.3, -0.9 / -0.3, -1.6 / -0.6 and -0.4 / -0.1 ps in the
+  order of the table. The port setup margin rests on the 8 port paths among the 2,000.
+  ``make REVISION=final_lp extraction-margins-selftest`` saw the table fail on an unparsed
+  line, a missing net class and an empty dump. The target fails on one margin:
+
+  .. code-block:: text
+
+     other clock nets, branch per register  ...  early -2.6  late +1.8  ...  3.0 / 2.0
+     extraction_margins: SIGNOFF_MARGIN_CLOCK_SLOW DIFFERS, table 3.0 ps, in use 0 ps
+
+  An early capture clock costs setup, and the same rule gives the gated clock nets their
+  2.5 ps from early -2.4 ps, so the setup margin of the other clock nets is 3.0 ps by the
+  rule stated with the margins. ``SIGNOFF_MARGIN_CLOCK_SLOW`` stays at 0 until the rule or
+  the figure is settled, and the target fails until then.
 * The TT corner was not compared.
