@@ -142,14 +142,14 @@ SIGNOFF_TIMING ?= $(if $(filter $(SIGNOFF_TIMING_LEVELS),$(REVISION)),1,0)
 
 # Extraction margins in ps by net class: the sign-off's extraction against the flow's on release 2.0's final_lp
 # layout (run r29), taken at the 99th percentile of what each class costs hold at the fast corner and setup at the
-# slow corner, rounded up to 0.5 ps. Setup loses nothing on signal and other clock nets, since the sign-off reads
-# them faster.
+# slow corner, rounded up to 0.5 ps (make extraction-margins). Setup loses nothing on signal nets, since the
+# sign-off reads them faster; an early capture clock costs setup on either kind of clock net.
 SIGNOFF_MARGIN_GATED_CLOCK_FAST ?= 5.0
 SIGNOFF_MARGIN_CLOCK_FAST ?= 2.0
 SIGNOFF_MARGIN_SIGNAL_FAST ?= 2.0
 SIGNOFF_MARGIN_PORT_FAST ?= 1.5
 SIGNOFF_MARGIN_GATED_CLOCK_SLOW ?= 2.5
-SIGNOFF_MARGIN_CLOCK_SLOW ?= 0
+SIGNOFF_MARGIN_CLOCK_SLOW ?= 3.0
 SIGNOFF_MARGIN_SIGNAL_SLOW ?= 0
 SIGNOFF_MARGIN_PORT_SLOW ?= 4.0
 SIGNOFF_MARGIN_NAMES := GATED_CLOCK_FAST CLOCK_FAST SIGNAL_FAST PORT_FAST GATED_CLOCK_SLOW CLOCK_SLOW SIGNAL_SLOW PORT_SLOW

@@ -848,7 +848,8 @@ extracted wires and states every port delay again as a number at the sign-off's 
 extraction margins below are then added, the clock and signal margins as uncertainty at
 the register clock pins and the port margin on the port delays. Each is the 99th
 percentile of what that net class costs the check at that corner, rounded up to 0.5 ps.
-Setup loses nothing on signal and other clock nets, since the sign-off reads them faster.
+Setup loses nothing on signal nets, since the sign-off reads them faster, and an early
+capture clock costs setup on either kind of clock net.
 
 .. list-table:: Extraction margins (make variables ``SIGNOFF_MARGIN_*``)
    :header-rows: 1
@@ -862,7 +863,7 @@ Setup loses nothing on signal and other clock nets, since the sign-off reads the
      - 2.5 ps
    * - Other clock nets (``CLOCK``)
      - 2.0 ps
-     - 0
+     - 3.0 ps
    * - Signal nets (``SIGNAL``)
      - 2.0 ps
      - 0

@@ -79,7 +79,7 @@ extractions. Positive is later in the sign-off.
    :widths: 34 22 22 22
 
    * - Net class
-     - Per stage, mean (SS / FF)
+     - Mean per register branch or path (SS / FF)
      - 99th percentile (SS / FF)
      - Margin (setup SS / hold FF)
    * - Clock nets below clock gates, branch per register
@@ -87,9 +87,9 @@ extractions. Positive is later in the sign-off.
      - early -2.4 / late +4.8 (worst +7.5)
      - 2.5 / 5.0
    * - Other clock nets, branch per register
-     - -1.0 / +0.3
+     - -0.9 / +0.3
      - early -2.6 / late +1.8 (worst +1.9)
-     - 0 / 2.0
+     - 3.0 / 2.0
    * - Signal nets, data per path
      - -16.9 / -0.5
      - -7.1 / -1.7 (worst -3.1)
@@ -142,7 +142,9 @@ The flow alone on the r28 ``final_lp`` database, with its own extraction. The sw
      - -4.2
      - thinnest five 2.5 to 3.9
 
-With the margins the fast-corner hold reads -4.2 ps at the landing inputs, so the hold ECO
+The column with margins was taken with the other clock nets' setup margin at 0, before
+it became 3.0 ps (below), so its setup figure would now read up to 3 ps lower. With the
+margins the fast-corner hold reads -4.2 ps at the landing inputs, so the hold ECO
 of a new level repairs them to its own 3 ps above that. With the switch off,
 ``flow/stage_report.tcl`` on a copy gave ``timing_slow.rpt``, ``timing_fast.rpt``, both
 SPEF files and every report line exactly as run r28, and ``make -n`` gave the same
@@ -171,7 +173,7 @@ Not checked
   The means per stage are -0.7 / -0.3, -0.9 / -0.3, -1.6 / -0.6 and -0.4 / -0.1 ps in the
   order of the table. The port setup margin rests on the 8 port paths among the 2,000.
   ``make REVISION=final_lp extraction-margins-selftest`` saw the table fail on an unparsed
-  line, a missing net class and an empty dump. The target fails on one margin:
+  line, a missing net class and an empty dump. The target first failed on one margin:
 
   .. code-block:: text
 
@@ -180,6 +182,8 @@ Not checked
 
   An early capture clock costs setup, and the same rule gives the gated clock nets their
   2.5 ps from early -2.4 ps, so the setup margin of the other clock nets is 3.0 ps by the
-  rule stated with the margins. ``SIGNOFF_MARGIN_CLOCK_SLOW`` stays at 0 until the rule or
-  the figure is settled, and the target fails until then.
+  rule stated with the margins. ``SIGNOFF_MARGIN_CLOCK_SLOW`` is now 3.0 ps, the table
+  above gives it, and the target run again on the same inputs ended with
+  ``extraction_margins: PASS, every margin agrees``. No level has taken the margins yet,
+  so no layout changes.
 * The TT corner was not compared.
