@@ -16,10 +16,45 @@ buildable with make targets of their own.
 Release 2.1
 ===========
 
-Release 2.1, whose figures will come with its sign-off run, adds tests for the surviving
-mutants to every level's bench, matches the flow's port conditions and extraction margins
-to the sign-off's for the levels laid out from now on, shortens the README by moving the
-release history into these notes, and makes CI faster.
+Release 2.1 is commit f37a8c6. Run r32, ``make signoff`` in a clean clone beside the main
+checkout at that commit, from an empty build folder, rebuilt the layouts of release 2.0
+byte for byte (DEF, and GDS apart from its dates) and gave SIGNOFF PASS for ``eco1`` and
+``final_lp`` with the new bench (``runs/r32_release_2_1.rst``). No layout changed, so the
+layout figures are release 2.0's.
+
+The release answers every mutant that survived release 2.0 (run r30). A macro clock
+check, bound into every staging macro of ``final_lp``, judges each macro clock edge by
+the gating rule of the specification's section Power-recovery revision. It catches the
+inverted and stuck ``wrote_q`` and the write gate clocked on the falling edge, and the
+sign-off now plants a write gate and a read gate held on as faults (13 of 13 caught). The
+two gather control mutants that survive at every level change nothing that a port, a
+register or a macro pin in use can show, and property proofs answer them
+(``make proofs``). Mutants stand at 28 of 30 and 20 of 20 at all five levels.
+
+The flow can now time a layout on the sign-off's port conditions with margins for the
+sign-off's extraction by net class (run r29, ``SIGNOFF_TIMING``). Levels laid out from now
+on take these settings, the released ones do not. The README is short, and the history
+of each release is in these notes. CI runs as three chains, with the early sign-off on
+every level and the proofs, in 19.5 minutes alone (run r31, 24.1 before).
+
+.. list-table:: Release 2.1 against release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - eco1
+     - final_lp
+   * - Layout (DEF) against run r28
+     - byte for byte
+     - byte for byte
+   * - Mutants, all and control
+     - 28 of 30, 20 of 20 (unchanged)
+     - 28 of 30, 20 of 20 (26 of 30, 18 of 20)
+   * - Faults caught
+     - none planted
+     - 13 of 13 (11 of 11)
+   * - Sign-off checks passed
+     - 29 (29)
+     - 30 (30)
 
 Release 2.0
 ===========

@@ -7,7 +7,8 @@ and the specification's uncertainty; before the clock tree, clocks are ideal. Ar
 the standard-cell area after the scan swap, and after routing the placed standard-cell
 area that the sign-off reports. ``signoff.csv`` holds the figures of the last
 ``make signoff``, written by the sign-off command's ``--record``: run r28 for ``eco1`` and
-``final_lp`` (release 2.0), run r25 for ``final_eco1`` (release 1.1); the release 1.0
+``final_lp`` (release 2.0, whose figures run r32 gave again for release 2.1), run r25 for
+``final_eco1`` (release 1.1); the release 1.0
 revisions' figures of run r23 are in that run's record. In the records'
 excerpts, make's step lines use the present target names (the equivalence step is
 ``equiv``).
@@ -337,3 +338,13 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 0
      - n/a
      - r31_ci_steps.rst
+   * - r32
+     - f37a8c6
+     - make signoff: eco1 and final_lp SIGNOFF PASS with the new bench, every own check passed, layouts byte for byte run r28's; release 2.1
+     - +17.3 eco1, +18.3 final_lp
+     - 0
+     - +9.2 eco1, +2.5 final_lp, at FF
+     - 129 edges over at global route (final_lp)
+     - 0
+     - 13,230 eco1, 14,045 final_lp
+     - r32_release_2_1.rst

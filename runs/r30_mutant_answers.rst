@@ -135,16 +135,16 @@ of the runs before.
      - 20 of 20
    * - ``eco1``
      - r32
-     - see run r32
-     - see run r32
-     - see run r32
-     - see run r32
+     - 15 of 15, 22 of 22
+     - 804 of 804, 255 of 255
+     - 28 of 30
+     - 20 of 20
    * - ``final_lp``
      - r32
-     - see run r32
-     - see run r32
-     - see run r32
-     - see run r32
+     - 16 of 16, 24 of 24
+     - 871 of 871, 280 of 280
+     - 28 of 30
+     - 20 of 20
 
 The sign-off's faults check of ``final_lp`` caught 13 of 13 (422 s), the eleven of release
 2.0 and a write gate and a read gate held on, which the clock check now fails. No new test
