@@ -622,7 +622,7 @@ CI_ECO_STEPS := change-paths checks equiv equiv-change-selftest scan-sim
 .PHONY: ci ci-signoff ci-early ci-signoff-final ci-floorplan ci-chains ci-base ci-power-recovery ci-lp-figures \
     ci-lp-checks ci-benches ci-signoff-eco ci-base-floorplan ci-lp-synth ci-lp-layout ci-lp-early \
     ci-early-synth ci-base-layout ci-base-early ci-eco-checks ci-eco-early \
-    ci-lp-netlist
+    ci-lp-netlist ci-base-beside ci-benches-beside ci-lp-early-sequence
 
 # Run steps in turn under one name, each timed, and stop at the first that fails.
 define ci_sequence
@@ -648,8 +648,12 @@ ci-base-floorplan:
 ci-lp-synth:
 	$(call ci_sequence,power-recovery revision,synth,REVISION=final_lp)
 
+# The chains beside the power-recovery layout run at a lower priority, so that they take the cores it leaves.
 ci-chains:
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci-base ci-power-recovery ci-benches
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-base-beside ci-power-recovery ci-benches-beside
+
+ci-base-beside ci-benches-beside:
+	nice -n 10 $(MAKE) --no-print-directory $(@:-beside=)
 
 # Each early sign-off reads its design while the layout or the checks go on beside it.
 ci-base:
@@ -680,6 +684,9 @@ ci-lp-layout:
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci-lp-figures ci-lp-checks ci-lp-netlist
 
 ci-lp-early:
+	nice -n 10 $(MAKE) --no-print-directory ci-lp-early-sequence
+
+ci-lp-early-sequence:
 	$(call ci_sequence,power-recovery revision,ci-early,REVISION=final_lp)
 
 ci-lp-figures:
