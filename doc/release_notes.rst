@@ -35,7 +35,7 @@ The flow can now time a layout on the sign-off's port conditions with margins fo
 sign-off's extraction by net class (run r29, ``SIGNOFF_TIMING``). Levels laid out from now
 on take these settings, the released ones do not. The README is short, and the history
 of each release is in these notes. CI runs as three chains, with the early sign-off on
-every level and the proofs, in 19.5 minutes alone (run r31, 24.1 before).
+every level and the proofs, in 19.5 to 21.8 minutes alone (run r31, 24.1 before).
 
 .. list-table:: Release 2.1 against release 2.0
    :header-rows: 1

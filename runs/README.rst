@@ -330,7 +330,7 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - r30_mutant_answers.rst
    * - r31
      - 016755b
-     - make ci in a clean clone as three chains, with the early sign-off on every level and the property proofs: 1,172 s (was 1,446 s at b60f319); base, eco1 and final_lp layouts byte for byte run r28's
+     - make ci in a clean clone as three chains, with the early sign-off on every level and the property proofs: 1,172 s (was 1,446 s at b60f319), 1,292 and 1,306 s in two more runs; base, eco1 and final_lp layouts byte for byte run r28's
      - n/a
      - n/a
      - n/a

@@ -46,6 +46,34 @@ layouts that it routed are byte for byte run r28's DEF.
    ci: 2 passed, 0 failed in 1172 s
    real	19m32.486s
 
+Two more clean runs alone, at commit ef85b59 (documents only since 016755b) and at commit
+011cd05, which runs the base chain, the sources' chain and ``final_lp``'s early sign-off
+at a lower priority (``nice``), took 21.5 minutes (1,292 s) and 21.8 minutes (1,306 s).
+Every step was 5 to 15% slower than in the first run, the power-recovery layout 1,048 s
+and 1,095 s against 959 s, its detailed routing 526 s against 456 s in the third, so the
+machine's own speed moved by that much between the runs, and the lower priority did not
+make up for it. The aim of at most 20 minutes alone was met in one of the three runs.
+
+.. list-table:: Three clean runs alone
+   :header-rows: 1
+
+   * - Commit
+     - make ci (s)
+     - final_lp placement (s)
+     - final_lp layout (s)
+   * - 016755b
+     - 1,172
+     - 122
+     - 959
+   * - ef85b59
+     - 1,292
+     - 133
+     - 1,048
+   * - 011cd05
+     - 1,306
+     - 106
+     - 1,095
+
 .. list-table:: Steps of make ci
    :header-rows: 1
 
@@ -282,9 +310,13 @@ Not changed, and not checked
 * CI leaves out the whole sign-off, the gate-level simulations, the release 1.0 final
   revision's layout and ``final_eco1``'s, the worst paths, the views and the selftests that
   only ``make signoff`` runs.
-* 28 s are left under the 20 minutes. The speed grade's layout will take the power-recovery
-  revision's place in CI as the newest level, and its own layout time decides the next
-  figure.
+* The aim of 20 minutes alone is missed in two of three runs, by up to 1.8 minutes. What
+  limits it is ``final_lp``'s layout, which CI must rebuild exactly as released. After the
+  third run, detailed routing of that layout's global route with 14 threads in place of 7
+  gave the same violation count at each of its 83 reports, in 441 s against 526 s, on an
+  idle machine. The routed database was not compared, and CI keeps 7 threads. The speed
+  grade's layout will take the power-recovery revision's place in CI as the newest level,
+  and its own layout time decides the next figure.
 * An earlier trial of this structure (at commit 6551cb5) failed when the power-recovery
   figures and checks, run side by side, both rewrote the base floorplan's layers and one
   removed the other's files. Each make now writes them in a scratch folder of its own
