@@ -8,16 +8,22 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Each metal-only change level (eco1 on the base revision, final_eco1 on the final one) patches its parent's sources
 # again and is laid out by a metal-only change to its parent's routed database. The power-recovery revision
 # (final_lp) patches the final revision's sources with change 1 once more, and is laid out on new base layers from
-# the base revision's floorplan as the final revision is.
+# the base revision's floorplan as the final revision is. Its speed grade at 1,500 MHz (final_1500) patches the
+# power-recovery sources once more for a 666 ps clock, and is laid out the same way.
 REVISION ?= base
 ECO_LEVELS := eco1 final_eco1
-PARENT := $(patsubst final_lp,final,$(patsubst %_eco1,%,$(patsubst eco1,base_eco1,$(REVISION))))
+LP_LEVELS := final_lp final_1500
+LP_LEVEL := $(filter $(LP_LEVELS),$(REVISION))
+PARENT := $(patsubst $(LP_LEVEL),final,$(patsubst %_eco1,%,$(patsubst eco1,base_eco1,$(REVISION))))
 # the revisions with base layers of their own on the base revision's floorplan
-FROM_BASE_FLOORPLAN := $(filter final final_lp,$(REVISION))
+FROM_BASE_FLOORPLAN := $(filter final $(LP_LEVELS),$(REVISION))
+# functional constraints; the speed grade has its own clocks
+FUNC_SDC := constraints/func$(if $(filter final_1500,$(REVISION)),_1500).sdc
+export FUNC_SDC
 ifeq ($(PARENT),final)
 BUILD := build/pzu_$(REVISION)
 SOURCE := $(BUILD)/src
-FLOW_CONFIG := flow/config_$(if $(filter final_lp,$(REVISION)),final_lp,final).mk
+FLOW_CONFIG := flow/config_$(or $(LP_LEVEL),final).mk
 SIGNOFF_NAME := pzu_$(REVISION)
 UTILIZATION_TARGET := --target 58.0 --tolerance 3.0 --placed-max 63.0
 # The floorplan check leaves the final revision's placed utilization to the utilization check and its own target.
@@ -33,7 +39,7 @@ UTILIZATION_TARGET :=
 PLACED_RANGE :=
 CHAIN_LIMIT :=
 else
-$(error REVISION is base, final, eco1, final_eco1 or final_lp, not $(REVISION))
+$(error REVISION is base, final, eco1, final_eco1, final_lp or final_1500, not $(REVISION))
 endif
 ECO_LEVEL := $(filter $(ECO_LEVELS),$(REVISION))
 RTL_DIR := $(SOURCE)/rtl
@@ -103,7 +109,8 @@ FORCE:
 ifneq ($(SOURCE),.)
 ECO_PATCHES := $(if $(filter final,$(PARENT)),$(sort $(wildcard eco/final/*.patch))) \
     $(if $(ECO_LEVEL),$(sort $(wildcard eco/eco1/$(PARENT)/*.patch))) \
-    $(if $(filter final_lp,$(REVISION)),$(sort $(wildcard eco/eco1/final/*.patch)) $(sort $(wildcard eco/final_lp/*.patch)))
+    $(if $(LP_LEVEL),$(sort $(wildcard eco/eco1/final/*.patch)) $(sort $(wildcard eco/final_lp/*.patch))) \
+    $(if $(filter final_1500,$(REVISION)),$(sort $(wildcard eco/final_1500/*.patch)))
 BASE_SOURCES := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/*.svh tests/*/*) design.json
 
 $(eval $(call content_stamp,source,$(BASE_SOURCES) $(ECO_PATCHES) scripts/patched_design.py))
@@ -126,18 +133,18 @@ source: $(RTL_FILES)
 # synthesis
 synth: $(NETLIST)
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl $(DONT_USE_LIST)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(DONT_USE_LIST)))
 
 $(NETLIST): $(STAMPS)/synth
 	mkdir -p $(BUILD)/synth
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/synth NUM_CORES=$(NUM_CORES) SDC_FILE=constraints/func.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/synth NUM_CORES=$(NUM_CORES) SDC_FILE=$(FUNC_SDC) \
 	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" RTL_FILES="$(RTL_FILES)" $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
 	grep -E "^(cells|registers|area|worst slack)" $(BUILD)/synth/synth.log
 
 # Levels laid out from now on time their reports and ECOs on the sign-off's port conditions, with margins for the
 # sign-off's extraction (flow/signoff_timing.tcl). The released levels keep it off, so that their databases rebuild
 # as released. A level joins by adding its name to the list, and make SIGNOFF_TIMING=1 turns it on for one run.
-SIGNOFF_TIMING_LEVELS :=
+SIGNOFF_TIMING_LEVELS := final_1500
 SIGNOFF_TIMING ?= $(if $(filter $(SIGNOFF_TIMING_LEVELS),$(REVISION)),1,0)
 
 # Extraction margins in ps by net class: the sign-off's extraction against the flow's on release 2.0's final_lp
@@ -182,7 +189,7 @@ endef
 
 # Stage reports hang on the saved stage and on their own scripts, so that changing a report never reruns the flow.
 $(eval $(call content_stamp,report,flow/stage_report.tcl flow/clock_report.tcl flow/clock_arrival.tcl flow/corner_libraries.tcl \
-    constraints/func.sdc$(if $(SIGNOFF_TIMING_TCL), $(SIGNOFF_TIMING_TCL))))
+    $(FUNC_SDC)$(if $(SIGNOFF_TIMING_TCL), $(SIGNOFF_TIMING_TCL))))
 
 # The stages of a revision. A change level is laid out by its metal-only change alone (below).
 ifeq ($(ECO_LEVEL),)
@@ -222,7 +229,7 @@ else
 FLOORPLAN_SCRIPTS := flow/die_size.tcl flow/floorplan.tcl flow/pdn.tcl
 endif
 
-$(eval $(call content_stamp,floorplan,$(NETLIST) $(DONT_USE_LIST) constraints/func.sdc flow/config.mk flow/floorplan_fences.tcl \
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(DONT_USE_LIST) $(FUNC_SDC) flow/config.mk flow/floorplan_fences.tcl \
     flow/scan_twin.tcl flow/scan_swap.tcl $(FLOORPLAN_SCRIPTS)))
 $(STAMPS)/floorplan: $(NETLIST)
 
@@ -235,7 +242,7 @@ place: $(PLACE)/pzu.def
 
 $(eval $(call content_stamp,place,flow/scan_stitch.tcl flow/netlist_walk.tcl flow/release_regions.tcl \
     flow/spare_cells.tcl flow/place_report.tcl flow/global_route_reserve.tcl flow/place_image.tcl \
-    $(if $(filter final_lp,$(REVISION)),flow/macro_gate_place.tcl flow/spare_hold.tcl flow/port_register_place.tcl)))
+    $(if $(LP_LEVEL),flow/macro_gate_place.tcl flow/spare_hold.tcl flow/port_register_place.tcl)))
 
 $(PLACE)/pzu.def: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(FLOW) clean_place
@@ -254,7 +261,7 @@ cts: $(CTS)/pzu.def $(CTS)/report_fast.log
 
 $(eval $(call content_stamp,cts,flow/macro_clock_detach.tcl flow/macro_clock_branch.tcl flow/clock_tree.tcl \
     flow/clock_arrival.tcl flow/port_register_advance.tcl flow/scan_leaf_order.tcl flow/scan_enable_tree.tcl \
-    flow/netlist_walk.tcl $(if $(filter final_lp,$(REVISION)),flow/port_register_balance.tcl)))
+    flow/netlist_walk.tcl $(if $(LP_LEVEL),flow/port_register_balance.tcl)))
 
 $(CTS)/pzu.def: $(PLACE)/pzu.def $(STAMPS)/cts
 	$(FLOW) clean_cts
@@ -280,7 +287,7 @@ route: $(ROUTE)/pzu.def $(ROUTE)/report_fast.log
 
 # The power-recovery level adds 6 ps of hold margin below the egress head gate at the fast corner, since the
 # sign-off's extraction reads that branch 3.5 to 4.4 ps later than the layout tool's (run r25).
-ECO_HOLD_MARGIN_TCL := $(if $(filter final_lp,$(REVISION)),flow/egress_hold_margin.tcl)
+ECO_HOLD_MARGIN_TCL := $(if $(LP_LEVEL),flow/egress_hold_margin.tcl)
 # With the sign-off's timing, the fast-corner hold ECO takes its port conditions and the margins by net class
 # instead, which cover the egress branch too.
 ifeq ($(SIGNOFF_TIMING),1)
@@ -289,7 +296,7 @@ endif
 
 # The power-recovery revision's hold ECOs left its slow corner 18.6 ps short on the landing stage's conversion paths
 # (run r26), so a setup ECO with a 10 ps margin follows them there, and the fast-corner hold ECO once more.
-ECO_SETUP_MARGIN := $(if $(filter final_lp,$(REVISION)),10)
+ECO_SETUP_MARGIN := $(if $(LP_LEVEL),10)
 
 $(eval $(call content_stamp,route,flow/global_route_reserve.tcl \
     flow/config_final.mk tools/routed_repair.tcl tools/eco_hold.tcl tools/eco_scan_polarity.tcl \
@@ -399,12 +406,12 @@ GATE_SESSIONS := slow-func slow-shift fast-func fast-shift
 GATE_DRC_REPORT := $(if $(ECO_LEVEL),$(RESULTS)/eco_drc.rpt,$(FLOW_REPORTS)/5_route_drc.rpt)
 GATE_ROUTE_LOG := $(if $(ECO_LEVEL),$(ECO_DIR)/eco.log,$(FLOW_LOGS)/5_2_route.log)
 # The power-recovery revision's macro clock pins must each hang on a gate of their own.
-GATE_MACRO_CLOCKS := $(if $(filter final_lp,$(REVISION)),gated,free)
+GATE_MACRO_CLOCKS := $(if $(LP_LEVEL),gated,free)
 
 define flow_gate
 	rm -rf $(1) && mkdir -p $(1)
 	for session in $(GATE_SESSIONS); do corner=$${session%-*}; mode=$${session#*-}; \
-	    PLATFORM_DIR=$(PLATFORM_DIR) GATE_DIR=$(1) GATE_DB=$(2) GATE_SDC=$(3)/$$mode.sdc GATE_CORNER=$$corner \
+	    PLATFORM_DIR=$(PLATFORM_DIR) GATE_DIR=$(1) GATE_DB=$(2) GATE_SDC=$(3)/$$(test $$mode = func && echo $(notdir $(FUNC_SDC)) || echo $$mode.sdc) GATE_CORNER=$$corner \
 	    GATE_MODE=$$mode GATE_LAYOUT=$$(test $$session = slow-func && echo 1 || echo 0) \
 	    GATE_SPEF=$(FINAL)/pzu_$$corner.spef ROUTE_DRC_REPORT=$(GATE_DRC_REPORT) \
 	    ROUTE_LOG=$(GATE_ROUTE_LOG) GATE_MACRO_CLOCKS=$(GATE_MACRO_CLOCKS) $(CHECK_SHELL) flow/flow_gate.tcl \
@@ -432,9 +439,9 @@ check-flow: $(FINAL_VIEWS)
 # is also hung on the branch buffer that drives its gate, as a relaxed branch step would.
 check-flow-selftest: $(FINAL_VIEWS)
 	rm -rf $(SELFTEST)/gate_input && mkdir -p $(SELFTEST)/gate_input
-	sed -e 's/get_ports dst_ready]/get_ports dst_readx]/' -e '/get_ports op_ready]/d' constraints/func.sdc \
-	    > $(SELFTEST)/gate_input/func.sdc
-	! cmp -s constraints/func.sdc $(SELFTEST)/gate_input/func.sdc
+	sed -e 's/get_ports dst_ready]/get_ports dst_readx]/' -e '/get_ports op_ready]/d' $(FUNC_SDC) \
+	    > $(SELFTEST)/gate_input/$(notdir $(FUNC_SDC))
+	! cmp -s $(FUNC_SDC) $(SELFTEST)/gate_input/$(notdir $(FUNC_SDC))
 	cp constraints/shift.sdc $(SELFTEST)/gate_input/shift.sdc
 	DOCTOR_DB=$(RESULTS)/6_final.odb DOCTOR_OUT=$(SELFTEST)/gate_input/unwired.odb \
 	    DOCTOR_MACRO_CLOCK=$(filter gated,$(GATE_MACRO_CLOCKS)) $(CHECK_SHELL) flow/flow_gate_doctor.tcl \
@@ -503,7 +510,7 @@ check-utilization: $(PLACE)/pzu.def
 CHAIN_CHECK := --chains $(CTS)/scan_chains.txt --chains-def $(if $(ECO_LEVEL),$(FINAL),$(CTS))/pzu.def
 # The power-recovery revision's spare clusters are judged on the routed layout, since no later legalization may
 # spread them.
-CHECK_DEF := $(if $(ECO_LEVEL)$(filter final_lp,$(REVISION)),$(FINAL),$(PLACE))/pzu.def
+CHECK_DEF := $(if $(ECO_LEVEL)$(LP_LEVEL),$(FINAL),$(PLACE))/pzu.def
 
 check-floorplan: $(PLACE)/pzu.def $(CHECK_DEF)
 	$(FLOORPLAN_CHECK) --def $(PLACE)/pzu.def --config flow/config.mk $(CHAIN_CHECK)
@@ -742,7 +749,7 @@ signoff-timing-selftest: $(RESULTS)/6_final.odb
 	test -f $(FINAL)/pzu_fast.spef || { echo "signoff-timing-selftest: no extraction $(FINAL)/pzu_fast.spef"; exit 1; }
 	! env $(foreach name,$(SIGNOFF_MARGIN_NAMES),SIGNOFF_MARGIN_$(name)=$(SIGNOFF_MARGIN_$(name))) SIGNOFF_MARGIN_PORT_FAST=-1.5 \
 	    SIGNOFF_TIMING_TCL=flow/signoff_timing.tcl PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DB=$(RESULTS)/6_final.odb \
-	    TIMING_SPEF=$(FINAL)/pzu_fast.spef TIMING_CORNER=fast TIMING_SDC=constraints/func.sdc \
+	    TIMING_SPEF=$(FINAL)/pzu_fast.spef TIMING_CORNER=fast TIMING_SDC=$(FUNC_SDC) \
 	    TIMING_REPORT=$(SELFTEST)/signoff_timing.rpt $(CHECK_SHELL) flow/worst_paths.tcl > $(SELFTEST)/signoff_timing.log 2>&1
 	grep -q "SIGNOFF_MARGIN_PORT_FAST must be a margin in ps" $(SELFTEST)/signoff_timing.log
 	@echo "signoff-timing-selftest: the sign-off's timing refused a port margin of -1.5 ps"
@@ -800,7 +807,7 @@ FIGURES := $(BUILD)/figures
 
 # The power-recovery revision's macro clock gates lie outside the path that the branch and the bank registers
 # share, so its floor is the macro input hold at the fast corner with derates, and the branch's lead is a figure.
-MACRO_HOLD_FLOOR := $(if $(filter final_lp,$(REVISION)),10)
+MACRO_HOLD_FLOOR := $(if $(LP_LEVEL),10)
 
 define macro_hold_floor
 	awk -v floor=$(MACRO_HOLD_FLOOR) '/^stage_report: fast, macro input hold worst / { found = 1; \
@@ -879,14 +886,34 @@ worst-paths: $(RESULTS)/6_final.odb
 	    spef=$(SIGNOFF_SPEF)/$$(test $$corner = slow && echo SS || echo FF).spef; \
 	    test -f $$spef || { echo "worst-paths: no sign-off extraction $$spef"; exit 1; }; \
 	    PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DB=$(RESULTS)/6_final.odb TIMING_SPEF=$$spef TIMING_CORNER=$$corner \
-	    TIMING_SDC=constraints/$$mode.sdc TIMING_REPORT=$(WORST)/$$session.rpt$(if $(SIGNOFF_TIMING_ENV), $(SIGNOFF_TIMING_ENV)) $(CHECK_SHELL) flow/worst_paths.tcl \
+	    TIMING_SDC=$$(test $$mode = func && echo $(FUNC_SDC) || echo constraints/$$mode.sdc) TIMING_REPORT=$(WORST)/$$session.rpt$(if $(SIGNOFF_TIMING_ENV), $(SIGNOFF_TIMING_ENV)) $(CHECK_SHELL) flow/worst_paths.tcl \
 	    > $(WORST)/$$session.log 2>&1 || { tail -20 $(WORST)/$$session.log; exit 1; }; \
 	    grep -h "^worst_paths" $(WORST)/$$session.log; done
+
+# Every setup endpoint at the slow corner in functional mode below ENDPOINT_SLACK_MAX ps, with its units and path
+# kind, and the worst path of each group, on the level's routed database and the flow's extraction. Another routed
+# database and extraction can be timed on this level's constraints, as the speed grade's work list was on final_lp's.
+ENDPOINTS := $(BUILD)/endpoints
+ENDPOINT_DB ?= $(RESULTS)/6_final.odb
+ENDPOINT_SPEF ?= $(FINAL)/pzu_slow.spef
+ENDPOINT_SLACK_MAX ?= 0
+
+.PHONY: endpoint-table
+
+endpoint-table:
+	mkdir -p $(ENDPOINTS)
+	for input in $(ENDPOINT_DB) $(ENDPOINT_SPEF); do test -f $$input || { echo "endpoint-table: no $$input"; exit 1; }; done
+	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DB=$(ENDPOINT_DB) TIMING_SPEF=$(ENDPOINT_SPEF) TIMING_CORNER=slow \
+	    TIMING_SDC=$(FUNC_SDC) ENDPOINT_SLACK_MAX=$(ENDPOINT_SLACK_MAX) ENDPOINT_TABLE=$(ENDPOINTS)/slow_func.csv \
+	    ENDPOINT_REPORT=$(ENDPOINTS)/slow_func.rpt$(if $(SIGNOFF_TIMING_ENV), $(SIGNOFF_TIMING_ENV)) $(CHECK_SHELL) \
+	    flow/endpoint_table.tcl > $(ENDPOINTS)/slow_func.log 2>&1 || { tail -20 $(ENDPOINTS)/slow_func.log; exit 1; }
+	grep "^endpoint_table: .* endpoints below" $(ENDPOINTS)/slow_func.log
+	python3 scripts/endpoint_groups.py $(ENDPOINTS)/slow_func.csv | tee $(ENDPOINTS)/groups.txt
 
 # The whole sign-off from a clean build, then the project's own checks. Every step runs once the layout is built,
 # and the target fails unless each passes and the sign-off's verdict is SIGNOFF PASS.
 SIGNOFF_STEPS := final whole-signoff check-flow checks layout-figures $(if $(ECO_LEVEL),change-paths) \
-    $(if $(filter final_lp,$(REVISION)),worst-paths) equiv scan-sim \
+    $(if $(LP_LEVEL),worst-paths) equiv scan-sim \
     xcheck
 
 .PHONY: signoff signoff-1.1 signoff-1.0 revision-signoff layouts whole-signoff
@@ -951,12 +978,13 @@ views:
 
 revision-views: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/view_constraints.sdc
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS)/view_constraints.sdc
 	for corner in slow fast; do PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner \
 	    VIEW_DB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/view_constraints.sdc VIEW_SPEF=$(FINAL)/pzu_$$corner.spef \
 	    $(LAYOUT_SHELL) flow/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	    cp $(FINAL)/pzu_$$corner.spef $(VIEWS)/pzu_$$corner.spef; done
 	cp $(FINAL)/pzu.gds $(FINAL)/pzu.def $(VIEWS)/
-	for mode in func shift; do cp constraints/$$mode.sdc $(VIEWS)/pzu_$$mode.sdc; done
+	cp $(FUNC_SDC) $(VIEWS)/pzu_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/pzu_shift.sdc
 	ls $(VIEWS)
 

@@ -10,7 +10,7 @@ read_corner_libraries $platform $corner
 read_db $::env(TIMING_DB)
 read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 
 proc clock_cell {master} {
     expr {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]}

@@ -11,7 +11,7 @@ foreach vt {LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $::env(PLACED_DB)
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -23,7 +23,7 @@ if {$signoff_timing && $::env(PARASITICS) eq "extraction"} {
 
 # constraints behind the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 if {$signoff_timing} {
     source $::env(SIGNOFF_TIMING_TCL)
 }
