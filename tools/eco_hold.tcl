@@ -22,7 +22,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # constraints behind the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 

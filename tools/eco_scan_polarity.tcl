@@ -21,7 +21,7 @@ read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 

@@ -89,7 +89,7 @@ space := $(empty) $(empty)
 $(VERIFY)/stages/pzu.v: $(NETLIST)
 	rm -rf $(VERIFY)/stages && mkdir -p $(VERIFY)/stages
 	sed 's/^synthesize$$/synthesize -stages $$out\/stages/' tools/synth.tcl > $(VERIFY)/stages/synth.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(VERIFY)/stages NUM_CORES=4 SDC_FILE=constraints/func.sdc SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(VERIFY)/stages NUM_CORES=4 SDC_FILE=$(FUNC_SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	    RTL_FILES="$(RTL_FILES)" gatesyn $(VERIFY)/stages/synth.tcl > $(VERIFY)/stages/synth.log 2>&1 \
 	    || { tail -20 $(VERIFY)/stages/synth.log; false; }
 	test -f $(VERIFY)/stages/stages/ladder.txt
