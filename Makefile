@@ -164,6 +164,10 @@ ifeq ($(SIGNOFF_TIMING),1)
 SIGNOFF_MARGIN_ENV := $(foreach name,$(SIGNOFF_MARGIN_NAMES),SIGNOFF_MARGIN_$(name)=$(SIGNOFF_MARGIN_$(name)))
 SIGNOFF_TIMING_ENV := SIGNOFF_TIMING_TCL=flow/signoff_timing.tcl $(SIGNOFF_MARGIN_ENV)
 SIGNOFF_TIMING_TCL := flow/signoff_timing.tcl
+# The tree stage's repair takes them too, and writes them into the constraints that global routing repairs against.
+FLOW += SIGNOFF_TIMING_TCL=$(CURDIR)/flow/signoff_timing.tcl $(SIGNOFF_MARGIN_ENV)
+# The routed ECOs take them at both corners, setup included.
+ECO_MARGIN_CORNERS := slow fast
 endif
 
 # Time a saved stage at each corner, one session a corner as the sign-off does.
@@ -261,7 +265,7 @@ cts: $(CTS)/pzu.def $(CTS)/report_fast.log
 
 $(eval $(call content_stamp,cts,flow/macro_clock_detach.tcl flow/macro_clock_branch.tcl flow/clock_tree.tcl \
     flow/clock_arrival.tcl flow/port_register_advance.tcl flow/scan_leaf_order.tcl flow/scan_enable_tree.tcl \
-    flow/netlist_walk.tcl $(if $(LP_LEVEL),flow/port_register_balance.tcl)))
+    flow/netlist_walk.tcl $(if $(LP_LEVEL),flow/port_register_balance.tcl) $(SIGNOFF_TIMING_TCL)))
 
 $(CTS)/pzu.def: $(PLACE)/pzu.def $(STAMPS)/cts
 	$(FLOW) clean_cts
@@ -332,14 +336,17 @@ route-eco:
 	    || { tail -20 $(ROUTE)/eco_scan_polarity.log; exit 1; }; grep "^eco_scan_polarity" $(ROUTE)/eco_scan_polarity.log
 	for corner in $(ECO_CORNERS); do PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=$$corner \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL)$(if $(SIGNOFF_MARGIN_ENV), $(SIGNOFF_MARGIN_ENV)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    $(if $(ECO_MARGIN_CORNERS),ECO_MARGIN_CORNERS="$(ECO_MARGIN_CORNERS)") \
 	    $(ECO_HOLD) > $(ROUTE)/eco_$$corner.log 2>&1 \
 	    || { tail -20 $(ROUTE)/eco_$$corner.log; exit 1; }; grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_$$corner.log | tail -3; done
 ifneq ($(ECO_SETUP_MARGIN),)
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=slow ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ECO_HOLD) > $(ROUTE)/eco_setup.log 2>&1 \
+	    DONT_USE_CELLS="$(FLOW_DONT_USE)" $(if $(ECO_MARGIN_CORNERS),ECO_MARGIN_CORNERS="$(ECO_MARGIN_CORNERS)" \
+	    ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL) $(SIGNOFF_MARGIN_ENV)) $(ECO_HOLD) > $(ROUTE)/eco_setup.log 2>&1 \
 	    || { tail -20 $(ROUTE)/eco_setup.log; exit 1; }; grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_setup.log | tail -3
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL)$(if $(SIGNOFF_MARGIN_ENV), $(SIGNOFF_MARGIN_ENV)) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ECO_HOLD) \
+	    ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL)$(if $(SIGNOFF_MARGIN_ENV), $(SIGNOFF_MARGIN_ENV)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    $(if $(ECO_MARGIN_CORNERS),ECO_MARGIN_CORNERS="$(ECO_MARGIN_CORNERS)") $(ECO_HOLD) \
 	    > $(ROUTE)/eco_fast_after_setup.log 2>&1 || { tail -20 $(ROUTE)/eco_fast_after_setup.log; exit 1; }; \
 	    grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_fast_after_setup.log | tail -3
 endif

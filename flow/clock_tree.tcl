@@ -80,6 +80,12 @@ estimate_parasitics -placement
 # delay cell where it took several buffers (13,625 hold buffers at the tree in run r09, 9,145 with them).
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
+# With the sign-off's timing, repair against its port conditions and extraction margins, which the later stages
+# read from this stage's constraints.
+if {[info exists ::env(SIGNOFF_TIMING_TCL)] && $::env(SIGNOFF_TIMING_TCL) ne ""} {
+    source $::env(SIGNOFF_TIMING_TCL)
+}
+
 # repair at both corners, then legalize
 repair_timing_helper
 detailed_placement

@@ -37,8 +37,18 @@ proc ::signoff_timing::gated_pin {pin} {
     return 0
 }
 
+# In a session with both corners, as in the flow's own repairs, setup takes the slow corner's margins and hold the
+# fast corner's, and each port budget counts from the reference register's late arrival for setup and its early one
+# for hold, which there are those of the slow and the fast corner.
 proc ::signoff_timing::apply {} {
-    set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : $::env(ECO_CORNER)}]
+    if {[info exists ::env(TIMING_CORNER)]} {
+        set corner $::env(TIMING_CORNER)
+    } elseif {[info exists ::env(ECO_CORNER)]} {
+        set corner $::env(ECO_CORNER)
+    } else {
+        set corner both
+    }
+    set checks [dict get {fast {hold FAST} slow {setup SLOW} both {setup SLOW hold FAST}} $corner]
     set sdc_copy [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] signoff_timing_[pid].sdc]
     write_sdc -no_timestamp $sdc_copy
     set stream [open $sdc_copy]
@@ -71,21 +81,19 @@ proc ::signoff_timing::apply {} {
             $early $late]
     }
 
-    # Take the extraction margins of this corner's check: hold at the fast corner, setup at the slow.
-    set suffix [dict get {fast FAST slow SLOW} $corner]
-    set check [dict get {fast hold slow setup} $corner]
-    set gated_margin [margin SIGNOFF_MARGIN_GATED_CLOCK_$suffix]
-    set clock_margin [margin SIGNOFF_MARGIN_CLOCK_$suffix]
-    set signal_margin [margin SIGNOFF_MARGIN_SIGNAL_$suffix]
-    set port_margin [margin SIGNOFF_MARGIN_PORT_$suffix]
+    # Take the extraction margins of each check: hold at the fast corner, setup at the slow.
+    set port_margin [dict create setup 0 hold 0]
+    dict for {check suffix} $checks {
+        dict set port_margin $check [margin SIGNOFF_MARGIN_PORT_$suffix]
+    }
 
-    # State each port delay again, with the port margin on the side that this corner checks.
+    # State each port delay again, with the port margin on the side of each check.
     set restated 0
     foreach line $constraints {
         if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*-reference_pin \[get_pins \{(.*)\}\] \[get_ports \{(.*)\}\]$} \
             $line -> direction value clock side pin port]} continue
         set latency [dict get $reference $clock $side]
-        set shift [expr {$side eq [dict get {hold min setup max} $check] ? $port_margin : 0}]
+        set shift [dict get $port_margin [dict get {min hold max setup} $side]]
         if {$direction eq "input"} {
             set delay [expr {$value + $latency + ($side eq "max" ? $shift : -$shift)}]
         } else {
@@ -104,37 +112,43 @@ proc ::signoff_timing::apply {} {
     if {!$restated || $left} {
         error "signoff_timing: $restated port delays stated again, $left still against a reference register"
     }
-    puts "signoff_timing: $corner, $restated port delays stated against the reference registers, port margin $port_margin ps"
+    puts "signoff_timing: $corner, $restated port delays stated against the reference registers, port margin\
+        [join [lmap {check suffix} $checks {format "%s ps %s" [dict get $port_margin $check] $check}] ", "]"
 
-    # Add the clock and signal margins to the check's uncertainty at each register clock pin, and the gated clock
+    # Add the clock and signal margins to each check's uncertainty at each register clock pin, and the gated clock
     # margin below the clock gates.
-    set base [dict create]
-    foreach line $constraints {
-        if {[regexp "^set_clock_uncertainty -$check (\\S+) (\\S+)\$" $line -> value clock]} {
-            dict set base $clock $value
-        }
-    }
-    set gated 0
-    set free 0
-    foreach clock {clk axi_clk} {
-        if {![dict exists $base $clock]} {
-            error "signoff_timing: no $check uncertainty on $clock"
-        }
-        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-            set cell [$pin instance]
-            if {[get_property $cell is_macro] || [get_property [$cell liberty_cell] is_clock_gate]} continue
-            set uncertainty [expr {[dict get $base $clock] + $clock_margin + $signal_margin}]
-            if {[gated_pin $pin]} {
-                set uncertainty [expr {$uncertainty + $gated_margin}]
-                incr gated
-            } else {
-                incr free
+    dict for {check suffix} $checks {
+        set gated_margin [margin SIGNOFF_MARGIN_GATED_CLOCK_$suffix]
+        set clock_margin [margin SIGNOFF_MARGIN_CLOCK_$suffix]
+        set signal_margin [margin SIGNOFF_MARGIN_SIGNAL_$suffix]
+        set base [dict create]
+        foreach line $constraints {
+            if {[regexp "^set_clock_uncertainty -$check (\\S+) (\\S+)\$" $line -> value clock]} {
+                dict set base $clock $value
             }
-            set_clock_uncertainty -$check $uncertainty $pin
         }
+        set gated 0
+        set free 0
+        foreach clock {clk axi_clk} {
+            if {![dict exists $base $clock]} {
+                error "signoff_timing: no $check uncertainty on $clock"
+            }
+            foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+                set cell [$pin instance]
+                if {[get_property $cell is_macro] || [get_property [$cell liberty_cell] is_clock_gate]} continue
+                set uncertainty [expr {[dict get $base $clock] + $clock_margin + $signal_margin}]
+                if {[gated_pin $pin]} {
+                    set uncertainty [expr {$uncertainty + $gated_margin}]
+                    incr gated
+                } else {
+                    incr free
+                }
+                set_clock_uncertainty -$check $uncertainty $pin
+            }
+        }
+        puts "signoff_timing: $corner, $check uncertainty raised at $gated register clock pins below clock gates by\
+            [expr {$clock_margin + $signal_margin + $gated_margin}] ps and at $free others by [expr {$clock_margin + $signal_margin}] ps"
     }
-    puts "signoff_timing: $corner, $check uncertainty raised at $gated register clock pins below clock gates by\
-        [expr {$clock_margin + $signal_margin + $gated_margin}] ps and at $free others by [expr {$clock_margin + $signal_margin}] ps"
 }
 
 ::signoff_timing::apply
