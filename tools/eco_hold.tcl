@@ -26,8 +26,10 @@ read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# Add the level's own hold margins for this corner.
-if {[info exists ::env(ECO_HOLD_MARGIN_TCL)] && $::env(ECO_HOLD_MARGIN_TCL) ne "" && $corner eq "fast"} {
+# Add the level's own margins at the corners named in ECO_MARGIN_CORNERS: the fast corner's hold margins, and with
+# the sign-off's timing the slow corner's too.
+set margin_corners [expr {[info exists ::env(ECO_MARGIN_CORNERS)] ? $::env(ECO_MARGIN_CORNERS) : "fast"}]
+if {[info exists ::env(ECO_HOLD_MARGIN_TCL)] && $::env(ECO_HOLD_MARGIN_TCL) ne "" && $corner in $margin_corners} {
     source $::env(ECO_HOLD_MARGIN_TCL)
 }
 
