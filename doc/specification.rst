@@ -1361,3 +1361,159 @@ sign-off.
 Power and IR drop rest on the macro's typical-only model and are estimates. A compiled
 SRAM with chip enables draws much less clock power when idle than this model charges, so
 in silicon the saving would be smaller.
+
+Speed grade at 1,500 MHz
+========================
+
+A faster part of the server processor runs its cores at 1,500 MHz at the same voltage and
+corners. The power-recovery revision's sources are closed again at that clock as level
+``pzu_final_1500`` (``make REVISION=final_1500``), in the same outline and pins. The level
+is a second product beside ``pzu_final_lp``, which stays the 1,350 MHz part, and the base
+revision stays at ``pzu_eco1``. Its limits are those of ``pzu_final_lp`` with the clocks
+below, a first beat of at most 12 cycles and ``power_mw`` at most 160 mW.
+
+Clocks and budgets
+------------------
+
+``clk`` is 666 ps (1,502 MHz) and ``axi_clk`` 1,332 ps, still 2:1 with rising edges
+aligned. The uncertainties stay 22 ps for setup and 8 ps for hold, and scan shift stays
+at 10 ns. The external delays at the ports are the requirements' 370, 330, 260 and 590 ps,
+unscaled, because the wires across the core and the other blocks' clock to output do not
+get faster at the same voltage. The level's functional constraints differ from the
+power-recovery revision's only in the two periods and the one-cycle bound on the reset
+pins (666 ps).
+
+.. list-table:: Stage budget at 666 ps
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - clock period
+     - 666
+   * - setup uncertainty
+     - -22
+   * - clock to output of the launching flop
+     - about -60
+   * - setup of the capturing flop
+     - about -25
+   * - without derate
+     - about 559
+   * - 5% OCV on the data path and on the launching and capturing branches
+     - about -45
+   * - logic and wire per stage
+     - about 514
+
+The read stage has 666 - 22 - 25 - 240 - 25 = 354 ps before OCV, about 335 ps after it,
+plus the macro branch's early arrival at the slow corner (about 85 ps), about 420 ps for
+the candidate AND-OR against about 495 ps at 741 ps. The branch's lead is reported at
+both corners in the level's run record, since the read stage rests on it.
+
+.. list-table:: Port budgets at 666 ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - External delay
+     - Inside, inputs
+     - Inside, outputs
+   * - ``srca_*``, ``srcb_*``
+     - 370 ps
+     - 249 ps
+     - 214 ps
+   * - ``dst_*``
+     - 330 ps
+     - 289 ps
+     - 254 ps
+   * - ``op_*``, ``scan_*``
+     - 260 ps
+     - 359 ps
+     - 324 ps
+   * - ``axi_*``
+     - 590 ps
+     - 695 ps
+     - 660 ps
+
+The columns are derived as in section Timing budgets. ``dst_ready``, the one input that is
+not registered, has about 289 ps for the output buffer's head select and the credit
+return. AXI4-Lite paths lose 150 ps of their 1,332 ps period, twice what a core path
+loses. The port-register skew must stay within 5% of the period, 33.3 ps.
+
+Work list
+---------
+
+The power-recovery revision's routed database, timed at 666 ps on the sign-off's
+extraction with the sign-off's port conditions and extraction margins, misses setup at
+2,234 endpoints, worst -62.0 ps (run r33, ``make REVISION=final_1500 endpoint-table``
+on that database). The largest groups are:
+
+.. list-table:: Failing endpoints at 666 ps, slow corner, by the units a path leaves and reaches (run r33)
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Path
+     - Endpoints
+     - Worst ps
+     - What limits it
+   * - landing FIFO A and B, within (lane shift register to the entries, ``last`` to ``fill_mask``)
+     - 1,686
+     - -62.0
+     - 17 to 18 cells of logic, the top lane-shift bit driving 32 loads
+   * - landing FIFO to width stage
+     - 363
+     - -47.8
+     - logic
+   * - sequencer, within, and to the width stage and a landing clock gate
+     - 65
+     - -53.5
+     - logic of the next-beat decision
+   * - ``dst_ready`` into the egress and its head gate
+     - 7
+     - -50.6
+     - port budget, then the head select
+   * - gather control, within and from the operation decoder
+     - 74
+     - -48.1
+     - logic
+   * - operation decoder to landing FIFO B and within, egress, core registers, width to slot stage
+     - 32
+     - -40.1
+     - logic
+
+Every other group misses by less than 13 ps, and no AXI4-Lite path fails. Shift mode and
+hold were not timed on that database; the level's own layouts time them.
+
+First beat and REVISION
+-----------------------
+
+The function and the interface's cycle behaviour are those of ``pzu_final_lp`` with one
+exception: the first destination beat may leave one cycle later, because one stage is
+added on the way to it. The worst first beat of the final revision is E11, so at most one
+stage fits under the requirements' 12 cycles. It goes in the ingress, ahead of the
+landing FIFO, and the registered ready counts it as one more landing place, as it counts
+the final revision's ingress stage, so a source still streams one beat per cycle. The
+worst first beat is then E12 at 16 lanes. At 8 lanes, the lane conflict of section
+Pipeline and latency would take the worst first beat to E13, so the speed grade is built
+and judged at 16 lanes only.
+
+No stage is added between the slot bus and the array write, which would move the write
+onto the read's edge unless the written-slot counters were delayed by the same cycle, and
+none between gather issue and the output buffer, which would hold each of the six credits
+a cycle longer and stretch the two-source narrowing from 64 to 74 cycles. Other long
+paths are retimed or split across the existing stages. The two-source narrowing still
+writes 64 beats in 64 cycles, and the sequencer still decides the next beat in one cycle.
+
+Because its RTL differs, the level's REVISION register reads 0x0000_0103, so that
+software and a chip's test program tell the 1,500 MHz part from the 1,350 MHz part
+(0x0000_0102). The level's bench patch raises every expected first-beat cycle by the one
+added stage and sets the expected REVISION, and changes nothing else.
+
+Power
+-----
+
+The standard cells' dynamic power and the macros' Liberty power scale with the clock,
+while the 2.5 mW assumed for each macro does not. From ``pzu_final_lp``'s 136.7 mW (run
+r28), of which 80 mW are the assumed macro power and about 6 mW leakage, the estimate is
+80 + 6 + 50.7 x 741 / 666, about 142 mW, plus a few mW for the added registers, SLVT cells
+and repair buffers, about 146 mW against the goal of 160 mW. SLVT cells stay at most 35%
+of the cells (20.8% in ``pzu_final_lp``).
