@@ -832,6 +832,62 @@ macro-hold-floor-selftest: $(FIGURES)/timing.txt
 	! $(call macro_hold_floor,$(SELFTEST)/low_hold.txt)
 	@echo "macro-hold-floor-selftest: the floor failed on a macro input hold of 9.9 ps"
 
+# The skew of the port registers from the mean mid arrival of their clock's registers, at both corners on the flow's
+# extraction, against PORT_SKEW_SHARE percent of the clk period in the level's functional constraints, so that a
+# layout is judged before the sign-off. On release 2.1's routed databases with the extraction of run r32's sign-off
+# it gave 33.56 ps for final_lp and 19.10 ps for eco1 at the slow corner, where that sign-off reported 33.63 and
+# 19.11 ps. The flow's own extraction reads higher there (36.38 and 20.80 ps). Another routed database and
+# extraction can be judged on this level's constraints, and PORT_SKEW_LIMIT (ps) replaces the share. It hangs on
+# the routed database alone and only tests for its inputs, so it never reruns the flow.
+PORT_SKEW_SHARE := 5
+PORT_SKEW_LIMIT :=
+PORT_SKEW_SDC := $(FUNC_SDC)
+PORT_SKEW_DB := $(RESULTS)/6_final.odb
+PORT_SKEW_SPEF_slow := $(FINAL)/pzu_slow.spef
+PORT_SKEW_SPEF_fast := $(FINAL)/pzu_fast.spef
+PORT_SKEW_CORNERS := slow fast
+PORT_SKEW_FILE := $(FIGURES)/port_skew.txt
+
+.PHONY: port-skew port-skew-selftest
+
+# Judge the layout on the constraints $(1) into the figure file $(2), one session a corner, as one shell command.
+define port_skew
+	mkdir -p $(dir $(2)); \
+	    period=$$(awk '$$1 == "create_clock" && / -name clk / { for (i = 2; i < NF; i++) if ($$i == "-period") print $$(i + 1) }' $(1)); \
+	    limit=$(PORT_SKEW_LIMIT); \
+	    if [ -z "$$limit" ]; then limit=$$(awk -v period="$$period" -v share=$(PORT_SKEW_SHARE) \
+	    'BEGIN { if (period > 0) printf "%.2f", period * share / 100 }'); fi; \
+	    if [ -z "$$limit" ]; then echo "port_skew: FAIL, no clk period in $(1)" | tee $(2); exit 1; fi; \
+	    echo "port_skew: limit $$limit ps, $(if $(PORT_SKEW_LIMIT),given,$(PORT_SKEW_SHARE)% of the clk period of $$period ps in $(1))" > $(2); \
+	    status=0; \
+	    $(foreach corner,$(PORT_SKEW_CORNERS),log=$(basename $(2))_$(corner).log; \
+	    echo "port_skew: $(corner) corner on $(PORT_SKEW_SPEF_$(corner))"; \
+	    if ! PLATFORM_DIR=$(PLATFORM_DIR) TIMING_CORNER=$(corner) TIMING_DB=$(PORT_SKEW_DB) \
+	    TIMING_SPEF=$(PORT_SKEW_SPEF_$(corner)) TIMING_SDC=$(1) PORT_SKEW_LIMIT=$$limit \
+	    $(CHECK_SHELL) flow/port_skew.tcl > $$log 2>&1; then status=1; grep -q "^port_skew: FAIL" $$log || tail -20 $$log; fi; \
+	    grep "^port_skew" $$log >> $(2); \
+	    grep -qx "port_skew: $(corner), pass" $$log || status=1;) \
+	    cat $(2); exit $$status
+endef
+
+port-skew:
+	$(call port_skew,$(PORT_SKEW_SDC),$(PORT_SKEW_FILE))
+
+# The check must fail on a copy of the constraints whose clk period puts the limit at 2 ps, below any figure, and on
+# a missing extraction.
+port-skew-selftest:
+	mkdir -p $(SELFTEST)
+	sed 's/^\(create_clock -name clk -period \)[0-9.]*/\140/' $(PORT_SKEW_SDC) > $(SELFTEST)/port_skew_period.sdc
+	! cmp -s $(PORT_SKEW_SDC) $(SELFTEST)/port_skew_period.sdc
+	! ( $(call port_skew,$(SELFTEST)/port_skew_period.sdc,$(SELFTEST)/port_skew_period.txt) )
+	grep -q "^port_skew: limit 2.00 ps" $(SELFTEST)/port_skew_period.txt
+	for corner in $(PORT_SKEW_CORNERS); do grep "^port_skew: FAIL, $$corner, clk, worst .* over the limit 2.00 ps" \
+	    $(SELFTEST)/port_skew_period.txt || exit 1; done
+	! $(MAKE) --no-print-directory port-skew PORT_SKEW_SPEF_fast=$(SELFTEST)/missing.spef \
+	    PORT_SKEW_FILE=$(SELFTEST)/port_skew_missing.txt
+	grep -q "^port_skew: FAIL, fast, no file for TIMING_SPEF" $(SELFTEST)/port_skew_missing.txt
+	@echo "port-skew-selftest: the check failed on a clk period of 40 ps (limit 2 ps) and on a missing extraction"
+
 # Run a report into a file and show it, keeping the report's exit status.
 report_to = $(1) > $(2); status=$$?; cat $(2); exit $$status
 
@@ -845,6 +901,7 @@ layout-figures: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 	grep -q "^stage_report: fast, macro input hold worst" $(FIGURES)/timing.txt
 	grep -q "^clock_report: fast, macro branch ahead" $(FIGURES)/timing.txt
 	$(if $(MACRO_HOLD_FLOOR),$(call macro_hold_floor,$(FIGURES)/timing.txt))
+	$(if $(LP_LEVEL),$(call pending_check,( $(call port_skew,$(PORT_SKEW_SDC),$(PORT_SKEW_FILE)) ),$(SIGNOFF_NAME)-port-skew))
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DIR=$(FIGURES) IMAGE_DEF=$(FINAL)/pzu.def QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/final_image.tcl > $(FIGURES)/image.log 2>&1 || (tail -20 $(FIGURES)/image.log; false)
 ifeq ($(GATE_MACRO_CLOCKS),gated)
