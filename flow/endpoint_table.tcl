@@ -20,7 +20,7 @@ proc path_kind {path_end} {
         set to output
     } else {
         set cell [$end instance]
-        if {[get_property $cell is_macro]} {
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
             set to macro
         } elseif {[get_property [$cell liberty_cell] is_clock_gate]} {
             set to gate
@@ -28,7 +28,7 @@ proc path_kind {path_end} {
             set to register
         }
     }
-    if {$from eq "register" && [get_property [$start instance] is_macro]} {
+    if {$from eq "register" && ([get_property [$start instance] is_macro] || [get_property [$start instance] is_memory])} {
         set from macro
     }
     return "$from-$to"

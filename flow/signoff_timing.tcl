@@ -57,13 +57,15 @@ proc ::signoff_timing::apply {} {
     file delete $sdc_copy
 
     # Pick each clock's reference register as the sign-off does, from the rising-edge registers: the one nearest the
-    # mean of their mid arrivals, macros and clock gates left out.
+    # mean of their mid arrivals, macros and clock gates left out. The layout tool marks the staging macros as
+    # memories, not macros.
     set reference [dict create]
     foreach clock {clk axi_clk} {
         set arrivals {}
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
             set cell [$pin instance]
-            if {[get_property $cell is_macro] || [get_property [$cell liberty_cell] is_clock_gate]} continue
+            if {[get_property $cell is_macro] || [get_property $cell is_memory]
+                || [get_property [$cell liberty_cell] is_clock_gate]} continue
             set early [get_property $pin arrival_min_rise]
             set late [get_property $pin arrival_max_rise]
             lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2}] $early $late]
@@ -135,7 +137,8 @@ proc ::signoff_timing::apply {} {
             }
             foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
                 set cell [$pin instance]
-                if {[get_property $cell is_macro] || [get_property [$cell liberty_cell] is_clock_gate]} continue
+                if {[get_property $cell is_macro] || [get_property $cell is_memory]
+                || [get_property [$cell liberty_cell] is_clock_gate]} continue
                 set uncertainty [expr {[dict get $base $clock] + $clock_margin + $signal_margin}]
                 if {[gated_pin $pin]} {
                     set uncertainty [expr {$uncertainty + $gated_margin}]
