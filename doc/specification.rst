@@ -1508,6 +1508,59 @@ software and a chip's test program tell the 1,500 MHz part from the 1,350 MHz pa
 (0x0000_0102). The level's bench patch raises every expected first-beat cycle by the one
 added stage and sets the expected REVISION, and changes nothing else.
 
+Stages
+------
+
+The stage added is the second half of the ingress. The other long paths of the work list
+are retimed within their stages, so every edge at the ports and every register the
+interface names keeps its cycle apart from the first beat.
+
+.. list-table:: What moves where at 666 ps
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Unit
+     - Change
+     - Why
+   * - ingress, first stage (E0)
+     - The port registers, the lane shift and the range tests of each element. The
+       fill and sticky masks are formed from registered fields, and the clamp flags
+       stay here, so STATUS.SATURATED keeps its cycle.
+     - The lane shift's top bit drove 32 loads, and ``last`` reached ``fill_mask`` through
+       17 cells (run r33).
+   * - ingress, second stage (E1, added)
+     - The increment, the saturation and the unzip parity pick, into a hold register
+       ahead of the landing FIFO. The registered ready counts the hold register as a
+       fourth landing place, and a held beat enters a full FIFO one edge after a pop.
+     - Splits the conversion, which took 550 to 650 ps, and keeps the sequencer's pop
+       out of the entry clock-gate enables.
+   * - landing FIFO and width stage (E2, E3)
+     - The unzip pick is gone from the width stage, which only converts widths and picks
+       the window.
+     - Landing to width stage missed by up to 47.8 ps.
+   * - sequencer
+     - ``a_first`` is ranked from the current pass's progress instead of a full
+       description of the next pass. The decision still closes in one cycle.
+     - The next-beat decision took 652 ps of logic.
+   * - operation decoder and gather control
+     - The A stream's length and byte total are sized when a queue entry is written, the
+       first beats of both FIFO entries are found ahead and picked at the end, and the
+       scoreboard is compared per half in parallel.
+     - Decoder to gather control and gather control's own paths missed by 42 to 48 ps.
+   * - egress
+     - The pointers and the count take each move one cycle later from two flags, and the
+       head select is a registered one-hot, so only the head, its valid, the store's
+       fill and those flags depend on ``dst_ready`` in its cycle. The destination stall
+       flag is registered beside its port.
+     - ``dst_ready`` has about 289 ps inside.
+   * - core registers
+     - Each stall counter counts its low 8 bits each edge and takes the upper 24 bits'
+       increment from a register loaded an edge ahead.
+     - A 32-bit increment in one cycle.
+
+The macro clock gates, the staging macros' timing and the gather path from issue to the
+output buffer are those of ``pzu_final_lp``.
+
 Power
 -----
 
