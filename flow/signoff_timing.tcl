@@ -38,8 +38,9 @@ proc ::signoff_timing::gated_pin {pin} {
 }
 
 # In a session with both corners, as in the flow's own repairs, setup takes the slow corner's margins and hold the
-# fast corner's, and each port budget counts from the reference register's late arrival for setup and its early one
-# for hold, which there are those of the slow and the fast corner.
+# fast corner's. A port delay stated as a number would hold one corner's arrival at both, and the slow corner's hold
+# checks then miss by 100 ps or more on every input (run r34), so there each port delay keeps its reference register
+# and only takes the port margin.
 proc ::signoff_timing::apply {} {
     if {[info exists ::env(TIMING_CORNER)]} {
         set corner $::env(TIMING_CORNER)
@@ -96,6 +97,12 @@ proc ::signoff_timing::apply {} {
             $line -> direction value clock side pin port]} continue
         set latency [dict get $reference $clock $side]
         set shift [dict get $port_margin [dict get {min hold max setup} $side]]
+        if {$corner eq "both"} {
+            set_${direction}_delay [expr {$value + ($side eq "max" ? $shift : -$shift)}] -clock $clock -$side \
+                -reference_pin [get_pins $pin] [get_ports $port]
+            incr restated
+            continue
+        }
         if {$direction eq "input"} {
             set delay [expr {$value + $latency + ($side eq "max" ? $shift : -$shift)}]
         } else {
@@ -111,10 +118,11 @@ proc ::signoff_timing::apply {} {
     set left [llength [lsearch -all -regexp [split [read $stream] \n] {^set_(input|output)_delay .*-reference_pin}]]
     close $stream
     file delete $sdc_copy
-    if {!$restated || $left} {
+    if {!$restated || ($corner ne "both" && $left)} {
         error "signoff_timing: $restated port delays stated again, $left still against a reference register"
     }
-    puts "signoff_timing: $corner, $restated port delays stated against the reference registers, port margin\
+    puts "signoff_timing: $corner, $restated port delays stated [expr {$corner eq "both" ? "again on their own" : "against the"}]\
+        reference registers, port margin\
         [join [lmap {check suffix} $checks {format "%s ps %s" [dict get $port_margin $check] $check}] ", "]"
 
     # Add the clock and signal margins to each check's uncertainty at each register clock pin, and the gated clock
