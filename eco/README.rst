@@ -100,3 +100,26 @@ faults of the level patch its RTL after both patches. ``make REVISION=final_lp f
 brings the base revision's floorplan up to date and writes the layout under
 ``build/pzu_final_lp``. Its frozen table is checked against the final revision's release
 1.0 DEF (``build/pzu_final/final/pzu.def``), which ``make REVISION=final final`` builds.
+
+Speed grade at 1,500 MHz
+========================
+
+The speed grade (specification, section Speed grade at 1,500 MHz) is level
+``final_1500``, the power-recovery sources patched once more for a 666 ps clock. It is
+laid out as ``final_lp`` is, with its own functional constraints
+(``constraints/func_1500.sdc``).
+
+.. list-table:: Patches of the speed grade, applied in name order after those of ``final_lp``
+   :header-rows: 1
+
+   * - Patch
+     - Contents
+   * - ``final_1500/01_rtl.patch``
+     - the second ingress stage and the retiming of section Speed grade at 1,500 MHz,
+       REVISION 0x0000_0103, and the design file's clocks at 666 and 1,332 ps
+   * - ``final_1500/02_bench.patch``
+     - every expected first beat one cycle later and the expected REVISION
+
+The sign-off's faults of the level add ``final_1500/90_*.patch`` after both patches.
+``make REVISION=final_1500 final`` writes the layout under ``build/pzu_final_1500``, and
+its sign-off configuration is ``signoff/pzu_final_1500.toml``.
