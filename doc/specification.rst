@@ -1406,7 +1406,8 @@ pins (666 ps).
 
 The read stage has 666 - 22 - 25 - 240 - 25 = 354 ps before OCV, about 335 ps after it,
 plus the macro branch's early arrival at the slow corner (about 85 ps), about 420 ps for
-the candidate AND-OR against about 495 ps at 741 ps. The branch's lead is reported at
+the candidate AND-OR. At 741 ps the same sum with OCV is about 495 ps (section Timing
+budgets gives 515 ps without it). The branch's lead is reported at
 both corners in the level's run record, since the read stage rests on it.
 
 .. list-table:: Port budgets at 666 ps
@@ -1512,8 +1513,10 @@ Stages
 ------
 
 The stage added is the second half of the ingress. The other long paths of the work list
-are retimed within their stages, so every edge at the ports and every register the
-interface names keeps its cycle apart from the first beat.
+are retimed within their stages. The port rules of the interface hold as they are, and
+three figures move by one cycle: every destination beat leaves a cycle later, a source
+takes four beats ahead of a stall instead of three, so its ready falls an edge later, and
+a stall counter counts one cycle less for such a stall.
 
 .. list-table:: What moves where at 666 ps
    :header-rows: 1
