@@ -453,8 +453,9 @@ so 0x001 reaches REVISION. Fields not listed read 0.
      - REVISION
      - AXI
      - RO
-     - 0x101 or 0x102
-     - [7:0] revision, 1 in the base revision and 2 in the final revision;
+     - 0x101, 0x102 or 0x103
+     - [7:0] revision, 1 in the base revision, 2 in the final revision and 3 in its
+       1,500 MHz part;
        [15:8] metal level, 1 from metal-only change 1 (0 in release 1.0)
    * - 0x004
      - CONTROL
@@ -705,3 +706,23 @@ Every source beat passes one more register stage in the final revision, whatever
 kind, so every latency figure of section Latency is one cycle longer. The first
 destination beat is transferred exactly 10 cycles after E0, or 11 when beat 0 needs a
 second beat of either source. The source ready still allows one beat in every cycle.
+
+Speed grade at 1,500 MHz
+========================
+
+The 1,500 MHz part (level ``pzu_final_1500``) has the ports, pins, registers and rules of
+the final revision with metal-only change 1, with ``clk`` at 666 ps and ``axi_clk`` at
+1,332 ps, and differs from the 1,350 MHz part only as described here.
+
+REVISION reads 0x0000_0103 (3 in bits 7:0), at reset, after a write and in a core reset,
+so that software tells the two parts apart.
+
+Every source beat passes one more register stage ahead of the landing FIFO, so every
+latency figure of section Latency is one cycle longer than in the final revision. The
+first destination beat is transferred exactly 11 cycles after E0, or 12 when beat 0
+needs a second beat of either source or, at 16 lanes, both first WIDEN passes. The issue
+queue schedules dependent operations on these figures. A source's ready still allows one
+beat in every cycle, and the ready counts the added stage as one more landing place, so a
+source whose beats are not popped takes four beats before its ready falls, not three, and
+the source's stall counter counts one cycle less for that stall. The two-source narrowing
+of two 8-register groups still takes 64 cycles at 16 lanes.
