@@ -111,7 +111,9 @@ ECO_PATCHES := $(if $(filter final,$(PARENT)),$(sort $(wildcard eco/final/*.patc
     $(if $(ECO_LEVEL),$(sort $(wildcard eco/eco1/$(PARENT)/*.patch))) \
     $(if $(LP_LEVEL),$(sort $(wildcard eco/eco1/final/*.patch)) $(sort $(wildcard eco/final_lp/*.patch))) \
     $(if $(filter final_1500,$(REVISION)),$(sort $(wildcard eco/final_1500/*.patch)))
-BASE_SOURCES := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/*.svh tests/*/*) design.json
+# Leave out the folders under tests (a level's own faults), which sha1sum cannot read.
+BASE_SOURCES := $(filter-out $(patsubst %/.,%,$(wildcard tests/*/*/.)), \
+    $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/*.svh tests/*/*)) design.json
 
 $(eval $(call content_stamp,source,$(BASE_SOURCES) $(ECO_PATCHES) scripts/patched_design.py))
 
