@@ -86,78 +86,96 @@ max = 12
 
 # read gate of each bank enabled by the next bank's read enable
 [[fault]]
-patch = "tests/faults/read_gate_neighbour_enable.patch"
+patch = "tests/faults/final_1500/read_gate_neighbour_enable.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
 
 # write gate enabled by the write enable alone, without the edge after each write (review row P1)
 [[fault]]
-patch = "tests/faults/write_gate_enable_only.patch"
+patch = "tests/faults/final_1500/write_gate_enable_only.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
 
 # read gate enabled by the inverted read enable
 [[fault]]
-patch = "tests/faults/read_gate_inverted.patch"
+patch = "tests/faults/final_1500/read_gate_inverted.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
 
 # write gate held off
 [[fault]]
-patch = "tests/faults/write_gate_off.patch"
+patch = "tests/faults/final_1500/write_gate_off.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
 
 # read gate held off
 [[fault]]
-patch = "tests/faults/read_gate_off.patch"
+patch = "tests/faults/final_1500/read_gate_off.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
 
 # write gate held on, which the macro clock check sees as an edge without a write
 [[fault]]
-patch = "tests/faults/write_gate_on.patch"
+patch = "tests/faults/final_1500/write_gate_on.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
 
 # read gate held on, which the macro clock check sees as an edge without a read
 [[fault]]
-patch = "tests/faults/read_gate_on.patch"
+patch = "tests/faults/final_1500/read_gate_on.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
 
 # FAULT load without the clear term
 [[fault]]
-patch = "tests/faults/fault_no_clear_term.patch"
+patch = "tests/faults/final_1500/fault_no_clear_term.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
 
 # FAULT load without the disabled event
 [[fault]]
-patch = "tests/faults/fault_no_disabled_event.patch"
+patch = "tests/faults/final_1500/fault_no_disabled_event.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
 
 # FAULT.VALID never cleared
 [[fault]]
-patch = "tests/faults/fault_valid_never_cleared.patch"
+patch = "tests/faults/final_1500/fault_valid_never_cleared.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
 
 # FAULT record gate without its reset term
 [[fault]]
-patch = "tests/faults/fault_gate_no_reset.patch"
+patch = "tests/faults/final_1500/fault_gate_no_reset.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
 
 # FAULT record freed by STATUS bit 1
 [[fault]]
-patch = "tests/faults/fault_clear_bit1.patch"
+patch = "tests/faults/final_1500/fault_clear_bit1.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
 
 # release 1.0 load, last fault wins
 [[fault]]
-patch = "tests/faults/fault_last_wins.patch"
+patch = "tests/faults/final_1500/fault_last_wins.patch"
+build = "make REVISION=final_1500 source"
+fails = "bench"
+
+# source ready counting one landing place too few, the hold left out
+[[fault]]
+patch = "tests/faults/final_1500/ready_hold_uncounted.patch"
+build = "make REVISION=final_1500 source"
+fails = "bench"
+
+# source ready without its full test, so a beat lands on a stage that cannot move
+[[fault]]
+patch = "tests/faults/final_1500/ready_without_full_test.patch"
+build = "make REVISION=final_1500 source"
+fails = "bench"
+
+# hold valid dropped as a beat enters while the held beat leaves, so a beat is lost between the ingress stages
+[[fault]]
+patch = "tests/faults/final_1500/hold_valid_dropped.patch"
 build = "make REVISION=final_1500 source"
 fails = "bench"
