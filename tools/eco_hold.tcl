@@ -27,16 +27,21 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Add the level's own margins at the corners named in ECO_MARGIN_CORNERS: the fast corner's hold margins, and with
-# the sign-off's timing the slow corner's too.
+# the sign-off's timing the slow corner's too. The sign-off's port conditions count from clock arrivals on extracted
+# wires, so with ECO_EXTRACT_FIRST the routed design is extracted ahead of them; without wires the arrivals came out
+# 70 to 140 ps early and every port budget with them (run r34).
+set extraction [list -ext_model_file $platform/rcx_patterns.rules -exact]
 set margin_corners [expr {[info exists ::env(ECO_MARGIN_CORNERS)] ? $::env(ECO_MARGIN_CORNERS) : "fast"}]
 if {[info exists ::env(ECO_HOLD_MARGIN_TCL)] && $::env(ECO_HOLD_MARGIN_TCL) ne "" && $corner in $margin_corners} {
+    if {[info exists ::env(ECO_EXTRACT_FIRST)] && $::env(ECO_EXTRACT_FIRST)} {
+        extract_parasitics {*}$extraction
+    }
     source $::env(ECO_HOLD_MARGIN_TCL)
 }
 
 # Repair hold with a margin, route the changed nets again and extract once more. With ECO_SETUP_MARGIN set, the
 # session repairs setup instead, with rounds for any gain, keeping the corner's hold; the hold ECOs cost the slow
 # corner some setup where they moved neighbours.
-set extraction [list -ext_model_file $platform/rcx_patterns.rules -exact]
 set routing [list -bottom_routing_layer M2 -top_routing_layer M7]
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin 0 -all_gains -more_rounds -skip_design \
