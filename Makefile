@@ -168,8 +168,9 @@ SIGNOFF_TIMING_ENV := SIGNOFF_TIMING_TCL=flow/signoff_timing.tcl $(SIGNOFF_MARGI
 SIGNOFF_TIMING_TCL := flow/signoff_timing.tcl
 # The tree stage's repair takes them too, and writes them into the constraints that global routing repairs against.
 FLOW += SIGNOFF_TIMING_TCL=$(CURDIR)/flow/signoff_timing.tcl $(SIGNOFF_MARGIN_ENV)
-# The routed ECOs take them at both corners, setup included.
+# The routed ECOs take them at both corners, setup included, on the routed design extracted first.
 ECO_MARGIN_CORNERS := slow fast
+ECO_EXTRACT_FIRST := 1
 endif
 
 # Time a saved stage at each corner, one session a corner as the sign-off does.
@@ -338,17 +339,17 @@ route-eco:
 	    || { tail -20 $(ROUTE)/eco_scan_polarity.log; exit 1; }; grep "^eco_scan_polarity" $(ROUTE)/eco_scan_polarity.log
 	for corner in $(ECO_CORNERS); do PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=$$corner \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL)$(if $(SIGNOFF_MARGIN_ENV), $(SIGNOFF_MARGIN_ENV)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	    $(if $(ECO_MARGIN_CORNERS),ECO_MARGIN_CORNERS="$(ECO_MARGIN_CORNERS)") \
+	    $(if $(ECO_MARGIN_CORNERS),ECO_MARGIN_CORNERS="$(ECO_MARGIN_CORNERS)" ECO_EXTRACT_FIRST=$(ECO_EXTRACT_FIRST)) \
 	    $(ECO_HOLD) > $(ROUTE)/eco_$$corner.log 2>&1 \
 	    || { tail -20 $(ROUTE)/eco_$$corner.log; exit 1; }; grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_$$corner.log | tail -3; done
 ifneq ($(ECO_SETUP_MARGIN),)
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=slow ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    DONT_USE_CELLS="$(FLOW_DONT_USE)" $(if $(ECO_MARGIN_CORNERS),ECO_MARGIN_CORNERS="$(ECO_MARGIN_CORNERS)" \
-	    ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL) $(SIGNOFF_MARGIN_ENV)) $(ECO_HOLD) > $(ROUTE)/eco_setup.log 2>&1 \
+	    ECO_EXTRACT_FIRST=$(ECO_EXTRACT_FIRST) ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL) $(SIGNOFF_MARGIN_ENV)) $(ECO_HOLD) > $(ROUTE)/eco_setup.log 2>&1 \
 	    || { tail -20 $(ROUTE)/eco_setup.log; exit 1; }; grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_setup.log | tail -3
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL)$(if $(SIGNOFF_MARGIN_ENV), $(SIGNOFF_MARGIN_ENV)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	    $(if $(ECO_MARGIN_CORNERS),ECO_MARGIN_CORNERS="$(ECO_MARGIN_CORNERS)") $(ECO_HOLD) \
+	    $(if $(ECO_MARGIN_CORNERS),ECO_MARGIN_CORNERS="$(ECO_MARGIN_CORNERS)" ECO_EXTRACT_FIRST=$(ECO_EXTRACT_FIRST)) $(ECO_HOLD) \
 	    > $(ROUTE)/eco_fast_after_setup.log 2>&1 || { tail -20 $(ROUTE)/eco_fast_after_setup.log; exit 1; }; \
 	    grep "RCX-091[01]\|RCX-0970" $(ROUTE)/eco_fast_after_setup.log | tail -3
 endif
@@ -617,18 +618,19 @@ equiv-change-selftest: $(NETLIST) $(LAYOUT_NETLIST)
 # Continuous integration runs its steps in order and stops at the first failure. The sign-off judges the bench, its
 # mutants and coverage, and the constraints and taps of the placed design.
 # After the base floorplan, which both layouts start from, three chains run side by side: the base revision's layout,
-# its checks and metal-only change 1 on it; the power-recovery revision's layout and its checks; and the sign-off's
-# checks of every level's sources, the early sign-off of the two levels that CI doesn't lay out, and the property
-# proofs. The power-recovery layout is the longest chain, so the others wait on nothing.
+# its checks and metal-only change 1 on it; the speed grade's layout and its checks; and the sign-off's checks of
+# every level's sources, the early sign-off of the three levels that CI doesn't lay out, and the property proofs. The
+# speed grade's layout is the longest chain, so the others wait on nothing.
 # Each step prints its time and its start, counted from the start of CI.
 CI_STEPS := ci-floorplan ci-chains
 SIGNOFF_OUT := build/signoff
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_FINAL_SIGNOFF_CHECKS := lock,design,bench
 CI_BASE_STEPS := check-flow layout-figures checks equiv scan-sim xcheck
-# Within CI's half hour the power-recovery revision is laid out beside the base revision, in place of the release
-# 1.0 final revision, whose layout make signoff-1.0 judges. Its figures and pictures, its checks, and the steps on
-# its netlist run side by side.
+# Within CI's time the newest level, the speed grade, is laid out beside the base revision, in place of the final
+# revision and the power-recovery revision, whose layouts make signoff and signoff-1.0 judge. Its figures and
+# pictures, its checks, and the steps on its netlist run side by side.
+CI_NEWEST := final_1500
 CI_LP_STEPS := check-flow checks
 CI_LP_NETLIST_STEPS := equiv scan-sim xcheck
 # The change levels' lock, design and bench, each on its patched copy, then the base revision's change on the
@@ -648,13 +650,13 @@ define ci_sequence
 endef
 
 ci-signoff-eco:
-	for level in $(ECO_LEVELS) final_lp; do $(MAKE) --no-print-directory REVISION=$$level \
+	for level in $(ECO_LEVELS) $(LP_LEVELS); do $(MAKE) --no-print-directory REVISION=$$level \
 	    CI_SIGNOFF_CHECKS=$(CI_FINAL_SIGNOFF_CHECKS) ci-signoff || exit 1; done
 
 ci-signoff-final:
 	$(MAKE) --no-print-directory REVISION=final CI_SIGNOFF_CHECKS=$(CI_FINAL_SIGNOFF_CHECKS) ci-signoff
 
-# The power-recovery revision's synthesis needs nothing of the base revision, so it runs beside the base floorplan.
+# The speed grade's synthesis needs nothing of the base revision, so it runs beside the base floorplan.
 ci-floorplan:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-base-floorplan ci-lp-synth
 
@@ -662,9 +664,9 @@ ci-base-floorplan:
 	$(call ci_sequence,base revision,floorplan,REVISION=base)
 
 ci-lp-synth:
-	$(call ci_sequence,power-recovery revision,synth,REVISION=final_lp)
+	$(call ci_sequence,speed grade,synth,REVISION=$(CI_NEWEST))
 
-# The chains beside the power-recovery layout run at a lower priority, so that they take the cores it leaves.
+# The chains beside the speed grade's layout run at a lower priority, so that they take the cores it leaves.
 ci-chains:
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci-base-beside ci-power-recovery ci-benches-beside
 
@@ -692,31 +694,31 @@ ci-eco-early:
 
 # The early sign-off reads the placed design while the layout goes on from it.
 ci-power-recovery:
-	$(call ci_sequence,power-recovery revision,place,REVISION=final_lp)
+	$(call ci_sequence,speed grade,place,REVISION=$(CI_NEWEST))
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-lp-layout ci-lp-early
 
 ci-lp-layout:
-	$(call ci_sequence,power-recovery revision,layout-final_lp)
+	$(call ci_sequence,speed grade,layout-$(CI_NEWEST))
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci-lp-figures ci-lp-checks ci-lp-netlist
 
 ci-lp-early:
 	nice -n 10 $(MAKE) --no-print-directory ci-lp-early-sequence
 
 ci-lp-early-sequence:
-	$(call ci_sequence,power-recovery revision,ci-early,REVISION=final_lp)
+	$(call ci_sequence,speed grade,ci-early,REVISION=$(CI_NEWEST))
 
 ci-lp-figures:
-	$(call ci_sequence,power-recovery revision,layout-figures,REVISION=final_lp)
+	$(call ci_sequence,speed grade,layout-figures,REVISION=$(CI_NEWEST))
 
 ci-lp-checks:
-	$(call ci_sequence,power-recovery revision,$(CI_LP_STEPS),REVISION=final_lp)
+	$(call ci_sequence,speed grade,$(CI_LP_STEPS),REVISION=$(CI_NEWEST))
 
 ci-lp-netlist:
-	$(call ci_sequence,power-recovery revision,$(CI_LP_NETLIST_STEPS),REVISION=final_lp)
+	$(call ci_sequence,speed grade,$(CI_LP_NETLIST_STEPS),REVISION=$(CI_NEWEST))
 
 ci-benches:
 	$(call ci_sequence,sources,ci-signoff ci-signoff-final ci-signoff-eco proofs proofs-selftest)
-	for level in final final_eco1; do $(call ci_sequence,revision $$level,synth ci-early-synth,REVISION=$$level) \
+	for level in final final_eco1 final_lp; do $(call ci_sequence,revision $$level,synth ci-early-synth,REVISION=$$level) \
 	    || exit 1; done
 
 ci:
@@ -984,14 +986,15 @@ SIGNOFF_STEPS := final whole-signoff check-flow checks layout-figures $(if $(ECO
 
 .PHONY: signoff signoff-1.1 signoff-1.0 revision-signoff layouts whole-signoff
 
-# Release 2.0: the base revision with change 1 and the power-recovery revision. The base floorplan comes first,
-# since the final revisions start from it, then the two release 1.0 layouts (the parent of eco1, and the start of
-# final_lp's frozen table) and final_lp's layout side by side, then each level's sign-off and checks in turn.
-RELEASE_LEVELS := eco1 final_lp
+# Release 3.0: the base revision with change 1, the power-recovery revision and its speed grade at 1,500 MHz. The
+# base floorplan comes first, since the final revisions start from it, then the two release 1.0 layouts (the parent
+# of eco1, and the start of the frozen tables) and the two power-recovery layouts, three at a time, then each level's
+# sign-off and checks in turn.
+RELEASE_LEVELS := eco1 final_lp final_1500
 
 signoff:
 	@$(MAKE) --no-print-directory REVISION=base floorplan
-	@$(MAKE) --no-print-directory -j3 -k layouts layout-final_lp \
+	@$(MAKE) --no-print-directory -j3 -k layouts layout-final_lp layout-final_1500 \
 	    || echo "signoff: a layout failed; its revision stops at its first step"
 	@failed=""; for revision in $(RELEASE_LEVELS); do echo "==== signoff: revision $$revision"; \
 	    $(MAKE) --no-print-directory REVISION=$$revision revision-signoff || failed="$$failed $$revision"; done; \
@@ -1039,7 +1042,7 @@ VIEWS := $(BUILD)/views
 .PHONY: views revision-views
 
 views:
-	for revision in base final $(ECO_LEVELS) final_lp; do $(MAKE) --no-print-directory REVISION=$$revision revision-views \
+	for revision in base final $(ECO_LEVELS) $(LP_LEVELS); do $(MAKE) --no-print-directory REVISION=$$revision revision-views \
 	    || exit 1; done
 
 revision-views: $(FINAL)/pzu.gds $(FINAL)/report_fast.log

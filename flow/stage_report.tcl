@@ -9,8 +9,8 @@ source [file join [file dirname [info script]] corner_libraries.tcl]
 read_corner_libraries $platform $corner
 read_db $::env(STAGE_DB)
 
-# With the sign-off's port conditions, a routed design is extracted ahead of the constraints, so that the port
-# budgets count from a reference register on extracted wires.
+# With the sign-off's port conditions, a routed design is extracted, and a placed one estimated, ahead of the
+# constraints, so that the port budgets count from a reference register on wires.
 set signoff_timing [expr {[info exists ::env(SIGNOFF_TIMING_TCL)] && $::env(SIGNOFF_TIMING_TCL) ne ""}]
 set extracted 0
 if {$signoff_timing && $::env(PARASITICS) eq "extraction"} {
@@ -18,6 +18,10 @@ if {$signoff_timing && $::env(PARASITICS) eq "extraction"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/pzu_$corner.spef
     read_spef $out/pzu_$corner.spef
+    set extracted 1
+} elseif {$signoff_timing} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
     set extracted 1
 }
 
@@ -31,7 +35,7 @@ source $platform/setRC.tcl
 
 # Extract a routed design, and estimate wires on a placed one.
 if {$extracted} {
-    puts "stage_report: $corner, extracted ahead of the constraints"
+    puts "stage_report: $corner, wires read ahead of the constraints"
 } elseif {$::env(PARASITICS) eq "extraction"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/pzu_$corner.spef
