@@ -34,7 +34,7 @@ set extraction [list -ext_model_file $platform/rcx_patterns.rules -exact]
 set margin_corners [expr {[info exists ::env(ECO_MARGIN_CORNERS)] ? $::env(ECO_MARGIN_CORNERS) : "fast"}]
 if {[info exists ::env(ECO_HOLD_MARGIN_TCL)] && $::env(ECO_HOLD_MARGIN_TCL) ne "" && $corner in $margin_corners} {
     if {[info exists ::env(ECO_EXTRACT_FIRST)] && $::env(ECO_EXTRACT_FIRST)} {
-        extract_parasitics {*}$extraction
+        extract_parasitics {*}$extraction -for_timing
     }
     source $::env(ECO_HOLD_MARGIN_TCL)
 }
