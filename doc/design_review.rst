@@ -3,8 +3,8 @@ Hornet-PZU design review
 ==========================
 
 The plan was reviewed before design work by working concrete cases through it and
-recomputing its budgets. Rows R1 to R15 come from the first reading and rows S1 to S3
-from a second reading of the plan. Rows T1 to T3 are changes that the design made to the
+recomputing its budgets. Rows R1 to R15 come from the first reading and rows R16 to
+R18 from a second reading of the plan. Rows T1 to T3 are changes that the design made to the
 plan, each with the case that called for it. Rows F1 to F8 come from a review of the
 final revision's plan (specification and interface, sections Final revision) before its
 RTL was written. Rows C1 to C12 come from a review of metal-only change 1 (specification,
@@ -13,8 +13,12 @@ no part in it, with the RTL patches and a release 1.0 layout at hand. Rows P1 to
 from a review of the power-recovery revision's plan (specification, section
 Power-recovery revision), and rows P4 to P6 from a review of that section, the RTL patch
 and the flow changes by a reader who had no part in them, with the level's first clock tree
-at hand. Every fix is part of the Hornet-PZU specification, and each row names the test or
-run that must show that it holds. Run results are recorded in runs/.
+at hand. Rows S1 to S5 come from a review of the plan's speed grade at 1,500 MHz, and rows
+S6 to S13 from a review of the specification's section Speed grade at 1,500 MHz, the
+level's first RTL patch, its bench patch, constraints and flow changes by a reader who had
+no part in them, with the level's first tree stage at hand. Every fix is part of the
+Hornet-PZU specification, and each row names the test or run that must show that it
+holds. Run results are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +139,7 @@ run that must show that it holds. Run results are recorded in runs/.
      - low
      - Static IR drop is judged at the slow corner.
      - Sign-off IR check with the power corner set to SS.
-   * - S1
+   * - R16
      - Two output credits cover a loop of six cycles (issue at E4, output buffer at E8,
        transfer at E9, credit free again at E10), so narrowing runs at about a third of
        the required rate.
@@ -143,7 +147,7 @@ run that must show that it holds. Run results are recorded in runs/.
      - A six-entry output buffer with one credit per entry, about 3,500 flops, counted
        in the area estimate.
      - Workload run, figure narrow_cycles.
-   * - S2
+   * - R17
      - A core reset in mid-operation leaves beat 20 of the dropped operation waiting at
        the register-file port, and the block takes it as data of the next operation.
      - high
@@ -151,7 +155,7 @@ run that must show that it holds. Run results are recorded in runs/.
        register-file ports drop their outstanding operations and beats with it, so the
        first beat after reset belongs to the first operation accepted after it.
      - Bench run reset_core.
-   * - S3
+   * - R18
      - At 8 lanes with B' fixed at LANES/2 banks, NARROW 16 to 8 with na = 44 and nb = 20
        needs rows of both regions in banks 4 and 5 for its first destination beat. The
        beat takes three reads and leaves at E12 (E13 in the final revision).
@@ -352,3 +356,114 @@ run that must show that it holds. Run results are recorded in runs/.
      - Where a gate drives ``wclk``, the pin joins the macro group, so the lead loop and the
        figures cover all 64 pins; the revisions without gates keep their groups.
      - The clock report of the level's tree and routed stages (64 macro clock pins).
+   * - S1
+     - The first draft scaled the external delays with the period (333, 297, 234 and
+       530 ps). The wires across the core do not get faster at the same voltage, so a source
+       input has 666 - 370 - 22 - 25 = 249 ps inside, not 286, and a port path could pass
+       the limits and fail in the chip by up to 37 ps (60 ps on AXI4-Lite).
+     - high
+     - The limits keep 370, 330, 260 and 590 ps, and the specification restates the
+       inside budgets from them.
+     - The level's sign-off timing with the locked limits.
+   * - S2
+     - A register between gather issue and the output buffer holds each of the six credits
+       seven cycles, so the two-source narrowing takes 74 cycles. A stage between the slot
+       bus and the array write moves the write onto the read's edge.
+     - high
+     - The one added stage goes in the ingress ahead of the landing FIFO, counted by the
+       registered ready. Nothing is added in the gather or write path.
+     - The bench's narrowing figure (64 cycles) and its data checks on the level's RTL and
+       netlists.
+   * - S3
+     - The locked bench checks the first beat's exact cycle, so with one added stage every
+       latency case fails although 12 cycles is within the requirements.
+     - high
+     - A bench patch that raises every expected first beat by the one stage and changes
+       nothing else, written from the specification apart from the RTL change; the
+       level's first-beat goal is 12.
+     - The level's bench run (first beat 12), and row S10's reading of the bench patch
+       against the locked bench.
+   * - S4
+     - The work list's 75 ps rule is wrong for AXI4-Lite paths (150 ps) and port paths, the
+       two long paths of run r28 were mixed up, the read stage took no OCV, and the output
+       buffer was given two entries where the specification has six.
+     - low
+     - The work list is the flow's timing at 666 ps (run r33), the paths are given with
+       their own figures, the read stage is about 420 ps with OCV, and the macro branch's
+       lead is reported at both corners.
+     - The level's sign-off timing and the macro branch figures in its run record.
+   * - S5
+     - With REVISION kept at 0x0000_0102, software cannot tell the 1,500 MHz part, whose
+       first beat is a cycle later, from the 1,350 MHz part.
+     - low
+     - The level reads 0x0000_0103, the bench patch expects it, and the interface and the
+       integration notes say how to tell the parts apart.
+     - The level's bench (REVISION read at reset, after a write and in a core reset).
+   * - S6
+     - The tree stage's repair loads both corners, and the flow stated each port delay as
+       one number from the reference register's earliest or latest arrival over both. The
+       slow corner's hold checks then counted the inputs from the fast corner's clock: all
+       1,032 source inputs missed hold by up to 115 ps on release 2.1's database at 666 ps,
+       and the level's tree stage ended with 11,139 hold misses at -190 ps.
+     - high
+     - In a session with both corners each port delay keeps its reference register and
+       takes only the port margin; one-corner sessions state it as the sign-off does.
+     - Run r34 (trials 1 and 2).
+   * - S7
+     - ``dst_ready`` ends at the enable of the output buffer's head clock gate, which is
+       clocked about 179 ps ahead of the reference register and has 54 ps of setup, so the
+       path has about 80 ps inside, not 289: -41.7 ps in run r33 and -18.3 ps after the
+       level's first tree stage.
+     - high
+     - The head gate keeps ``dst_ready`` in its enable, since only the head, its valid and
+       the egress flags depend on the port in its cycle. The level's port table gives the
+       gate's own budget, and the path is judged on the routed level.
+     - The level's sign-off timing at the slow corner (section Speed grade at 1,500 MHz,
+       run record of the level's sign-off).
+   * - S8
+     - The level adds about 2,000 flops to the 16 frozen chains, which then run to about
+       1,300 flops against the final revision's limit of 1,170 and the plan's 1,100, so
+       the floorplan check fails every core-clock chain, and a full shift takes 13 us.
+     - medium
+     - None in the design, since the chain ports are frozen. The chain length is judged
+       apart and its miss stands in the pending list with its figure; the specification
+       and the integration notes give the level's chain length and shift time.
+     - The floorplan check on the level's tree stage, and the scan shift simulation through
+       every chain.
+   * - S9
+     - The level's netlist with taps fills 63.9% of the free core and 68.3% once placed,
+       against 58 +- 3% and at most 63% for the final revision, in the frozen outline.
+     - medium
+     - None in the outline, which never grows. The miss stands in the pending list with
+       its figures, and the specification gives where the area goes.
+     - The utilization check on the level's placement.
+   * - S10
+     - The interface and the integration notes did not name the level: REVISION read 0x101
+       or 0x102 and the first beat 10 or 11 cycles. The level's copy of the case notes
+       still gives the final revision's latencies.
+     - medium
+     - The interface has a section on the 1,500 MHz part and the integration notes say how
+       to tell the parts apart. The case notes stay as released, because the level's bench
+       patch may change only the expected first beat and REVISION.
+     - Documents; the bench checks REVISION and every first beat.
+   * - S11
+     - With each port delay kept on its reference register, the two-corner repair reads
+       outputs 26 to 44 ps harder than the sign-off (the layout tool's reference edge),
+       so it works on output paths that the sign-off passes.
+     - low
+     - None; the routed ECOs and the reports, one corner a session, state the outputs as
+       the sign-off does.
+     - The level's flow timing against its sign-off timing (run record).
+   * - S12
+     - The specification said every port edge keeps its cycle apart from the first beat,
+       but with the hold register a source takes four beats ahead of a stall, not three,
+       and every destination beat leaves a cycle later.
+     - low
+     - The specification and the interface name the figures that move by a cycle.
+     - Documents; the bench holds no stall count.
+   * - S13
+     - The read stage at 741 ps was given without OCV (515 ps) in section Timing budgets and
+       with it (495 ps) in the speed grade's section.
+     - low
+     - Both figures are given on the same basis in the speed grade's section.
+     - Documents.

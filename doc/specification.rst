@@ -1437,7 +1437,9 @@ both corners in the level's run record, since the read stage rests on it.
 
 The columns are derived as in section Timing budgets. ``dst_ready``, the one input that is
 not registered, has about 289 ps for the output buffer's head select and the credit
-return. AXI4-Lite paths lose 150 ps of their 1,332 ps period, twice what a core path
+return where it ends at a register. It also reaches the enable of the output buffer's
+head clock gate, which is clocked about 180 ps ahead of the port registers and has about
+54 ps of setup, so that path has about 80 ps inside (about 155 ps at 741 ps). AXI4-Lite paths lose 150 ps of their 1,332 ps period, twice what a core path
 loses. The port-register skew must stay within 5% of the period, 33.3 ps.
 
 Work list
