@@ -7,6 +7,7 @@ FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE) POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/ro
 CHECK_SHELL = $(LAYOUT_EXE) -exit -threads 4
 ECO_HOLD = $(LAYOUT_SHELL) tools/eco_hold.tcl
 ECO_SCAN_POLARITY = $(LAYOUT_SHELL) tools/eco_scan_polarity.tcl
+ECO_DRC = $(LAYOUT_SHELL) tools/eco_drc.tcl
 ECO_METAL = $(LAYOUT_SHELL) tools/eco_metal.tcl
 
 # Stop early where a machine tool is absent, since none of them comes from a registry.
