@@ -8,7 +8,6 @@ CHECK_SHELL = $(LAYOUT_EXE) -exit -threads 4
 ECO_HOLD = $(LAYOUT_SHELL) tools/eco_hold.tcl
 ECO_SCAN_POLARITY = $(LAYOUT_SHELL) tools/eco_scan_polarity.tcl
 ECO_DRC = $(LAYOUT_SHELL) tools/eco_drc.tcl
-ECO_GATE_DELAY = $(LAYOUT_SHELL) tools/eco_gate_delay.tcl
 ECO_METAL = $(LAYOUT_SHELL) tools/eco_metal.tcl
 
 # Stop early where a machine tool is absent, since none of them comes from a registry.
