@@ -318,14 +318,8 @@ endif
 # (run r26), so a setup ECO with a 10 ps margin follows them there, and the fast-corner hold ECO once more.
 ECO_SETUP_MARGIN := $(if $(LP_LEVEL),10)
 
-# The speed grade's egress head gate takes its clock through a slower buffer after routing, so that dst_ready into
-# its enable meets setup (run r35).
-ECO_GATE := $(if $(filter final_1500,$(REVISION)),u_egress.u_head_gate.u_cell)
-ECO_GATE_BUFFER := BUFx2_ASAP7_75t_L
-
 $(eval $(call content_stamp,route,flow/global_route_reserve.tcl \
     flow/config_final.mk tools/routed_repair.tcl tools/eco_hold.tcl tools/eco_scan_polarity.tcl tools/eco_drc.tcl \
-    $(if $(ECO_GATE),tools/eco_gate_delay.tcl) \
     $(ECO_HOLD_MARGIN_TCL)))
 
 $(ROUTE)/pzu.def: $(CTS)/pzu.def $(STAMPS)/route
@@ -362,11 +356,6 @@ route-eco:
 	    else cp $(FLOW_LOGS)/5_2_route.log $(ROUTE)/route.log; fi
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb $(ECO_SCAN_POLARITY) > $(ROUTE)/eco_scan_polarity.log 2>&1 \
 	    || { tail -20 $(ROUTE)/eco_scan_polarity.log; exit 1; }; grep "^eco_scan_polarity" $(ROUTE)/eco_scan_polarity.log
-ifneq ($(ECO_GATE),)
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_GATE=$(ECO_GATE) ECO_GATE_BUFFER=$(ECO_GATE_BUFFER) \
-	    $(ECO_GATE_DELAY) > $(ROUTE)/eco_gate_delay.log 2>&1 || { tail -20 $(ROUTE)/eco_gate_delay.log; exit 1; }; \
-	    grep "^eco_gate_delay" $(ROUTE)/eco_gate_delay.log
-endif
 	for corner in $(ECO_CORNERS); do PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/5_2_route.odb ECO_CORNER=$$corner \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_MARGIN_TCL=$(ECO_HOLD_MARGIN_TCL)$(if $(SIGNOFF_MARGIN_ENV), $(SIGNOFF_MARGIN_ENV)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    $(if $(ECO_MARGIN_CORNERS),ECO_MARGIN_CORNERS="$(ECO_MARGIN_CORNERS)" ECO_EXTRACT_FIRST=$(ECO_EXTRACT_FIRST)) \
