@@ -640,19 +640,20 @@ equiv-change-selftest: $(NETLIST) $(LAYOUT_NETLIST)
 # Continuous integration runs its steps in order and stops at the first failure. The sign-off judges the bench, its
 # mutants and coverage, and the constraints and taps of the placed design.
 # After the base floorplan, which both layouts start from, three chains run side by side: the base revision's layout,
-# its checks and metal-only change 1 on it; the speed grade's layout and its checks; and the sign-off's checks of
-# every level's sources, the early sign-off of the three levels that CI doesn't lay out, and the property proofs. The
-# speed grade's layout is the longest chain, so the others wait on nothing.
+# its checks and metal-only change 1 on it; the power-recovery revision's layout and its checks; and the sign-off's
+# checks of every level's sources, the early sign-off of the three levels that CI doesn't lay out, and the property
+# proofs. The power-recovery layout is the longest chain, so the others wait on nothing.
 # Each step prints its time and its start, counted from the start of CI.
 CI_STEPS := ci-floorplan ci-chains
 SIGNOFF_OUT := build/signoff
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_FINAL_SIGNOFF_CHECKS := lock,design,bench
 CI_BASE_STEPS := check-flow layout-figures checks equiv scan-sim xcheck
-# Within CI's time the newest level, the speed grade, is laid out beside the base revision, in place of the final
-# revision and the power-recovery revision, whose layouts make signoff and signoff-1.0 judge. Its figures and
-# pictures, its checks, and the steps on its netlist run side by side.
-CI_NEWEST := final_1500
+# Within CI's time the power-recovery revision is laid out beside the base revision, in place of the release 1.0
+# final revision, whose layout make signoff-1.0 judges. Its figures and pictures, its checks, and the steps on its
+# netlist run side by side. The speed grade's layout takes about 28 minutes alone (run r35), longer than CI's 22, so
+# CI judges its sources and synthesized netlist and make signoff lays it out.
+CI_NEWEST := final_lp
 CI_LP_STEPS := check-flow checks
 CI_LP_NETLIST_STEPS := equiv scan-sim xcheck
 # The change levels' lock, design and bench, each on its patched copy, then the base revision's change on the
@@ -678,7 +679,7 @@ ci-signoff-eco:
 ci-signoff-final:
 	$(MAKE) --no-print-directory REVISION=final CI_SIGNOFF_CHECKS=$(CI_FINAL_SIGNOFF_CHECKS) ci-signoff
 
-# The speed grade's synthesis needs nothing of the base revision, so it runs beside the base floorplan.
+# The power-recovery revision's synthesis needs nothing of the base revision, so it runs beside the base floorplan.
 ci-floorplan:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-base-floorplan ci-lp-synth
 
@@ -686,9 +687,9 @@ ci-base-floorplan:
 	$(call ci_sequence,base revision,floorplan,REVISION=base)
 
 ci-lp-synth:
-	$(call ci_sequence,speed grade,synth,REVISION=$(CI_NEWEST))
+	$(call ci_sequence,power-recovery revision,synth,REVISION=$(CI_NEWEST))
 
-# The chains beside the speed grade's layout run at a lower priority, so that they take the cores it leaves.
+# The chains beside the power-recovery layout run at a lower priority, so that they take the cores it leaves.
 ci-chains:
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci-base-beside ci-power-recovery ci-benches-beside
 
@@ -716,31 +717,31 @@ ci-eco-early:
 
 # The early sign-off reads the placed design while the layout goes on from it.
 ci-power-recovery:
-	$(call ci_sequence,speed grade,place,REVISION=$(CI_NEWEST))
+	$(call ci_sequence,power-recovery revision,place,REVISION=$(CI_NEWEST))
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-lp-layout ci-lp-early
 
 ci-lp-layout:
-	$(call ci_sequence,speed grade,layout-$(CI_NEWEST))
+	$(call ci_sequence,power-recovery revision,layout-$(CI_NEWEST))
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci-lp-figures ci-lp-checks ci-lp-netlist
 
 ci-lp-early:
 	nice -n 10 $(MAKE) --no-print-directory ci-lp-early-sequence
 
 ci-lp-early-sequence:
-	$(call ci_sequence,speed grade,ci-early,REVISION=$(CI_NEWEST))
+	$(call ci_sequence,power-recovery revision,ci-early,REVISION=$(CI_NEWEST))
 
 ci-lp-figures:
-	$(call ci_sequence,speed grade,layout-figures,REVISION=$(CI_NEWEST))
+	$(call ci_sequence,power-recovery revision,layout-figures,REVISION=$(CI_NEWEST))
 
 ci-lp-checks:
-	$(call ci_sequence,speed grade,$(CI_LP_STEPS),REVISION=$(CI_NEWEST))
+	$(call ci_sequence,power-recovery revision,$(CI_LP_STEPS),REVISION=$(CI_NEWEST))
 
 ci-lp-netlist:
-	$(call ci_sequence,speed grade,$(CI_LP_NETLIST_STEPS),REVISION=$(CI_NEWEST))
+	$(call ci_sequence,power-recovery revision,$(CI_LP_NETLIST_STEPS),REVISION=$(CI_NEWEST))
 
 ci-benches:
 	$(call ci_sequence,sources,ci-signoff ci-signoff-final ci-signoff-eco proofs proofs-selftest)
-	for level in final final_eco1 final_lp; do $(call ci_sequence,revision $$level,synth ci-early-synth,REVISION=$$level) \
+	for level in final final_eco1 final_1500; do $(call ci_sequence,revision $$level,synth ci-early-synth,REVISION=$$level) \
 	    || exit 1; done
 
 ci:
