@@ -450,7 +450,7 @@ define flow_gate
 	    echo "flow gate item: session/$$session $$(test $$status = 0 && echo pass || echo fail) exit $$status" \
 	    >> $(1)/$$session.log; done
 	cat $(foreach session,$(GATE_SESSIONS),$(1)/$(session).log) | grep "^flow gate item: " > $(1)/items.txt
-	tclsh flow/flow_gate_tally.tcl $(1)/items.txt $(4) > $(1)/summary.txt; echo $$? > $(1)/status; cat $(1)/summary.txt
+	tclsh flow/flow_gate_tally.tcl $(1)/items.txt $(4) $(SIGNOFF_NAME) > $(1)/summary.txt; echo $$? > $(1)/status; cat $(1)/summary.txt
 endef
 
 gate_passed = test "$$(cat $(1)/status)" = 0
@@ -477,7 +477,7 @@ check-flow-selftest: $(FINAL_VIEWS)
 	    DOCTOR_MACRO_CLOCK=$(filter gated,$(GATE_MACRO_CLOCKS)) $(CHECK_SHELL) flow/flow_gate_doctor.tcl \
 	    > $(SELFTEST)/gate_input/unwire.log 2>&1 \
 	    || { tail -20 $(SELFTEST)/gate_input/unwire.log; false; }
-	printf '%s\n' "pzu-flow/sdc/*-func  a doctored constraint" "pzu-flow/routing/drc  a row with nothing to cover" \
+	printf '%s\n' "$(SIGNOFF_NAME)-flow/sdc/*-func  a doctored constraint" "$(SIGNOFF_NAME)-flow/routing/drc  a row with nothing to cover" \
 	    > $(SELFTEST)/gate_input/pending
 	$(call flow_gate,$(SELFTEST)/gate,$(SELFTEST)/gate_input/unwired.odb,$(SELFTEST)/gate_input,$(SELFTEST)/gate_input/pending)
 	! $(call gate_passed,$(SELFTEST)/gate)
@@ -485,7 +485,7 @@ check-flow-selftest: $(FINAL_VIEWS)
 	grep -q "^flow gate: FAIL     constrained/slow-func " $(SELFTEST)/gate/summary.txt
 	grep -q "unconstrained endpoints: op_ready" $(SELFTEST)/gate/slow-func.log
 	grep -q "^flow gate: FAIL     routing/unrouted .*1 of " $(SELFTEST)/gate/summary.txt
-	grep -q "^flow gate: FAIL     pending row pzu-flow/routing/drc " $(SELFTEST)/gate/summary.txt
+	grep -q "^flow gate: FAIL     pending row $(SIGNOFF_NAME)-flow/routing/drc " $(SELFTEST)/gate/summary.txt
 	grep -q "dst_readx" $(SELFTEST)/gate/slow-func.log
 	$(if $(filter gated,$(GATE_MACRO_CLOCKS)),grep -q "^flow gate: FAIL     macros/clock_gates .*1 of 64 " $(SELFTEST)/gate/summary.txt)
 	@echo "check-flow-selftest: the gate failed on a missing port, an output without a delay, a net without wires" \

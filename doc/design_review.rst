@@ -415,11 +415,11 @@ holds. Run results are recorded in runs/.
        path has about 80 ps inside, not 289: -41.7 ps in run r33 and -18.3 ps after the
        level's first tree stage.
      - high
-     - The head takes one clock gate for each quarter of the destination lanes, each with a
-       shallower subtree, so that its clock comes later; the enable keeps ``dst_ready``.
-       A larger gate, a slower buffer on its clock and a move toward the pin were tried
-       on the routed layout first (run r35): the last two met the enable but put the
-       destination registers past the port-register skew limit.
+     - The gate is sized up before the tree (``ICGx4``), which brought the path to
+       -3.2 ps at the sign-off. A slower buffer on its clock and a move toward the pin met
+       the enable but put the destination registers past the port-register skew limit,
+       and a gate for each quarter of the lanes left the farthest gate's enable at
+       -28.8 ps (run r35). The miss stands in the pending list with its figure.
      - The level's sign-off timing at the slow corner (section Speed grade at 1,500 MHz,
        run record of the level's sign-off).
    * - S8

@@ -1438,10 +1438,9 @@ both corners in the level's run record, since the read stage rests on it.
 The columns are derived as in section Timing budgets. ``dst_ready``, the one input that is
 not registered, has about 289 ps for the output buffer's head select and the credit
 return where it ends at a register. It also reaches the enable of the output buffer's
-head clock gates. One gate above all 584 head registers is clocked about 180 ps ahead of
-them and has about 54 ps of setup, which leaves that path about 80 ps inside (about
-155 ps at 741 ps), so the level has one gate for each quarter of the lanes, each with a
-shallower subtree (section Stages). AXI4-Lite paths lose 150 ps of their 1,332 ps period, twice what a core path
+head clock gate, which is clocked about 180 ps ahead of the 584 head registers and has
+about 54 ps of setup, so that path has about 80 ps inside (about 155 ps at 741 ps). That
+path is the level's tightest (run r35). AXI4-Lite paths lose 150 ps of their 1,332 ps period, twice what a core path
 loses. The port-register skew must stay within 5% of the period, 33.3 ps.
 
 Work list
@@ -1558,11 +1557,10 @@ a stall counter counts one cycle less for such a stall.
      - The pointers and the count take each move one cycle later from two flags, and the
        head select is a registered one-hot, so only the head, its valid, the store's
        fill and those flags depend on ``dst_ready`` in its cycle. The destination stall
-       flag is registered beside its port. The head takes one clock gate for each
-       quarter of the destination lanes (``g_head[0]`` to ``g_head[3]``, ``dst_idx`` with
-       the top quarter), each placed at its registers' mean place.
+       flag is registered beside its port. The head's one clock gate is sized up
+       in the layout (``ICGx4``), so that its subtree is shallower.
      - ``dst_ready`` has about 289 ps inside to a register, and about 80 ps to the enable
-       of one gate above all 584 head registers (run r35).
+       of the gate above all 584 head registers (run r35).
    * - core registers
      - Each stall counter counts its low 8 bits each edge and takes the upper 24 bits'
        increment from a register loaded an edge ahead.

@@ -1,7 +1,8 @@
 # Flow gate tally
 
-lassign $argv items_file pending_file
-set prefix pzu-flow/
+# A level's own rows in the pending list begin with its name and -flow/ (pzu-flow/ for the base revision).
+lassign $argv items_file pending_file level
+set prefix $level-flow/
 
 # results of the sessions
 set handle [open $items_file]

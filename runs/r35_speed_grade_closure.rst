@@ -104,6 +104,13 @@ with the sign-off's port conditions and margins:
      - 29 to 73 ps later
 
 Every clock-side gain on the enable was paid at least in full on the 584 registers below
-the gate, whose subtree is what clocks the gate early. The RTL therefore gives the head
-one gate for each quarter of the destination lanes (commit da6dcfb), each placed at its
-registers' mean place with a subtree a quarter as large, and trial 7 lays that out.
+the gate, whose subtree is what clocks the gate early. A fourth attempt gave the head one
+gate for each quarter of the destination lanes in the RTL (commit da6dcfb; bench 16 of 16,
+mutants 29 of 30 and 20 of 20, coverage 100%), each placed at its registers' mean place.
+Its layout (trial 7) overflowed only 53 edges, but the bottom quarter's gate stands
+208 um from the ``dst_ready`` pin, and its enable ended at -28.8 ps; the new placement
+also left 187 source inputs short by up to 21.1 ps, behind up to 218 ps of hold cells.
+After the routed ECOs trial 7 stood at -26.4 ps against trial 5's -6.8 ps, so the level
+returned to the first RTL with one sized gate (trial 5's configuration, rebuilt as
+trial 9), and the enable's 3.2 ps at the sign-off stays a listed miss. A trial of clamp
+useful skew on trial 7's RTL (trial 8) was stopped with it.

@@ -3,8 +3,7 @@ The ingress stage is split in two ahead of the landing FIFO: the port registers 
 limit tests, then the increment, saturation and unzip parity pick into a hold register, which the registered
 ready counts as a fourth place. The first destination beat leaves one cycle later, and the clamp flags and
 STATUS.SATURATED keep their cycles. Other long paths are retimed within their stages in the sequencer, operation
-decoder, gather control, egress and core registers, the output buffer's head takes one clock gate for each
-quarter of the destination lanes, and the design file's clocks are 666 and 1,332 ps.
+decoder, gather control, egress and core registers, and the design file's clocks are 666 and 1,332 ps.
 
 diff --git a/design.json b/design.json
 index efec817..bb1934b 100644
@@ -146,7 +145,7 @@ index e4e35b5..24ceb0f 100644
    end
  
 diff --git a/rtl/pzu_egress.sv b/rtl/pzu_egress.sv
-index c65a443..97beac9 100644
+index c65a443..fbeb7bf 100644
 --- a/rtl/pzu_egress.sv
 +++ b/rtl/pzu_egress.sv
 @@ -16,7 +16,8 @@ module pzu_egress (
@@ -179,8 +178,7 @@ index c65a443..97beac9 100644
 +  logic took;
 +  logic kept;
    logic head_valid;
--  logic head_clock;
-+  logic [3:0] head_clock;
+   logic head_clock;
    logic advance;
 -  logic take_store;
    logic keep_incoming;
@@ -216,34 +214,15 @@ index c65a443..97beac9 100644
  
    // Write every arriving beat into the next free entry
    // The entry counts only when the beat does not go straight to the head.
-@@ -73,39 +100,64 @@ module pzu_egress (
-   end
+@@ -80,32 +107,45 @@ module pzu_egress (
+     .gated_clock(head_clock)
+   );
  
-   // Load the head, oldest beat first
--  pzu_clock_gate u_head_gate (
--    .clk(clk),
--    .enable(advance | rst),
--    .test_enable(scan_en),
--    .gated_clock(head_clock)
--  );
--
 -  always_ff @(posedge head_clock) begin
 -    if (take_store) begin
 -      {dst_data, dst_be, dst_idx} <= store[read_slot];
 -    end else begin
 -      {dst_data, dst_be, dst_idx} <= incoming;
-+  // The head takes one gate for each quarter of the destination lanes, dst_idx with the top quarter beside its
-+  // pins, so that each gate drives a shallow subtree and its clock comes late enough for dst_ready into its enable
-+  // at 666 ps.
-+  for (genvar q = 0; q < 4; q++) begin : g_head
-+    pzu_clock_gate u_head_gate (
-+      .clk(clk),
-+      .enable(advance | rst),
-+      .test_enable(scan_en),
-+      .gated_clock(head_clock[q])
-+    );
-+  end
-+
 +  // The head select is a registered one-hot choice, so that it needs no decode.
 +  always_comb begin
 +    head_next = incoming & {$bits(beat_t){head_pick[STORE_ENTRIES]}};
@@ -253,15 +232,8 @@ index c65a443..97beac9 100644
    end
  
 -  // Advance the pointers
-+  for (genvar q = 0; q < 4; q++) begin : g_head_quarter
-+    always_ff @(posedge head_clock[q]) begin
-+      dst_data[128 * q +: 128] <= head_next.data[128 * q +: 128];
-+      dst_be[16 * q +: 16] <= head_next.be[16 * q +: 16];
-+    end
-+  end
-+
-+  always_ff @(posedge head_clock[3]) begin
-+    dst_idx <= head_next.idx;
++  always_ff @(posedge head_clock) begin
++    {dst_data, dst_be, dst_idx} <= head_next;
 +  end
 +
 +  // Record the moves and advance the pointers
