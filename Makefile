@@ -651,8 +651,8 @@ CI_FINAL_SIGNOFF_CHECKS := lock,design,bench
 CI_BASE_STEPS := check-flow layout-figures checks equiv scan-sim xcheck
 # Within CI's time the power-recovery revision is laid out beside the base revision, in place of the release 1.0
 # final revision, whose layout make signoff-1.0 judges. Its figures and pictures, its checks, and the steps on its
-# netlist run side by side. The speed grade's layout takes about 28 minutes alone (run r35), longer than CI's 22, so
-# CI judges its sources and synthesized netlist and make signoff lays it out.
+# netlist run side by side. The speed grade's layout took 21.5 minutes alone from synthesis (run r35), which would put
+# CI near 26 minutes against its 22, so CI judges its sources and synthesized netlist and make signoff lays it out.
 CI_NEWEST := final_lp
 CI_LP_STEPS := check-flow checks
 CI_LP_NETLIST_STEPS := equiv scan-sim xcheck
@@ -920,7 +920,7 @@ report_to = $(1) > $(2); status=$$?; cat $(2); exit $$status
 
 layout-figures: $(FINAL)/pzu.gds $(FINAL)/report_fast.log
 	mkdir -p $(FIGURES)
-	$(call report_to,$(UTILIZATION_CHECK) --def $(FINAL)/pzu.def --routed,$(FIGURES)/utilization.txt)
+	$(call pending_check,( $(call report_to,$(UTILIZATION_CHECK) --def $(FINAL)/pzu.def --routed,$(FIGURES)/utilization.txt) ),$(SIGNOFF_NAME)-utilization)
 	$(call report_to,python3 scripts/check_vt.py $(FINAL)/pzu.def,$(FIGURES)/vt.txt)
 	$(call report_to,$(COLUMN_USAGE) --def $(FINAL)/pzu.def,$(FIGURES)/column_usage.txt)
 	grep -h "^stage_report\|^clock_report" $(FINAL)/report_slow.log $(FINAL)/report_fast.log > $(FIGURES)/timing.txt
