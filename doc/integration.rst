@@ -232,6 +232,51 @@ release 1.1 and ``final_lp`` of release 2.0, because their function is the same.
 Software therefore cannot tell them apart by REVISION, and must use the chip's own
 identification for that.
 
+Speed grade at 1,500 MHz
+========================
+
+Release 3.0 adds ``final_1500``, the power-recovery revision closed again for cores at
+1,500 MHz (Hornet-PZU specification, section Speed grade at 1,500 MHz). It stands in
+the same slot as ``final_lp``, with the same outline, pins, supply pins, macro places,
+power grid and scan ports, and ``final_lp`` stays the 1,350 MHz part.
+
+.. list-table:: The two final parts
+   :header-rows: 1
+
+   * - Figure
+     - ``final_lp``
+     - ``final_1500``
+   * - ``clk``, ``axi_clk``
+     - 741 ps, 1,482 ps
+     - 666 ps, 1,332 ps (2:1, rising edges aligned)
+   * - External delays at the ports
+     - 370, 330, 260, 590 ps
+     - the same
+   * - First destination beat after E0
+     - 10, or 11 with a second source beat
+     - 11, or 12 with a second source beat
+   * - Beats a stalled source gives before its ready falls
+     - 3
+     - 4
+   * - REVISION
+     - 0x0000_0102
+     - 0x0000_0103
+   * - Workload power at SS
+     - 136.7 mW (run r28)
+     - 142.1 mW (run r36)
+   * - Core-clock scan chains
+     - 1,164 to 1,165 flops, 11.7 us a full shift at 100 MHz
+     - 1,259 to 1,260 flops, 12.6 us
+
+The issue queue schedules dependent operations on the first-beat figure, so it must
+know which part it drives. Tell the parts apart by REVISION bits 7:0 (2 for ``final_lp``,
+3 for ``final_1500``). The inside budgets of the ports at 666 ps are in the specification's
+section, and ``dst_ready``, which reaches a clock gate's enable, has the least of them.
+Take the level's views from ``make views`` (``build/pzu_final_1500/views``), its scan
+chain order from ``build/pzu_final_1500/cts/scan_chains.txt``, and its timing, power and
+IR drop from the run record of its sign-off (run r36). The sign-off of run r36 left
+``dst_ready`` into the head gate's enable 3.2 ps short at the slow corner, a listed miss.
+
 Estimates and open items
 ========================
 

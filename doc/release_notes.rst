@@ -13,6 +13,29 @@ enables. Each release is a commit at which ``make signoff``, run in a clean clon
 empty build folder, passed at every level that it ships, and the earlier releases stay
 buildable with make targets of their own.
 
+Release 3.0, not yet released
+=============================
+
+Release 3.0 is to add ``final_1500``, the power-recovery revision closed again at 666 ps
+for cores at 1,500 MHz, beside ``eco1`` and ``final_lp``, which keep their release 2.1
+layouts. No commit is named yet: the level's sign-off (run r36, commit 50613a6) passes
+every check but two that stand open on listed rows, ``dst_ready`` into the egress head
+gate's enable 3.2 ps short at the slow corner and one bench fault the locked bench cannot
+catch, and its frozen table ran apart because the build lacked its start DEF. ``make
+signoff`` for the three levels has not been run whole. CI now also judges the level's
+sources, bench and synthesized netlist, and still lays out ``final_lp`` (20.2 minutes,
+run r36).
+
+The level adds one ingress stage, so every latency is a cycle longer (first beat 11 or
+12 cycles) and REVISION reads 0x0000_0103. It draws 142.1 mW at the slow corner on the
+workload, holds its port registers within 31.0 ps of the mean and has 8.8 ps of hold at
+the fast corner (run r36). Its utilization and chain length miss the plan's figures in
+the frozen outline and are listed. The flow adds the sign-off's timing to the tree
+stage's repair and the slow-corner ECOs for the level, a routed violation ECO for every
+laid-out level, a port-register skew check in the layout figures, an endpoint table of a
+routed database, and flow gate rows of each level's own in the pending list (runs r33 to
+r36).
+
 Release 2.1
 ===========
 

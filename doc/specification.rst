@@ -1569,6 +1569,16 @@ a stall counter counts one cycle less for such a stall.
 The macro clock gates, the staging macros' timing and the gather path from issue to the
 output buffer are those of ``pzu_final_lp``.
 
+Area and scan
+-------------
+
+The second ingress stage and the registered selects add about 1,400 registers (17,566 to
+18,961) and the faster cells about 4% of standard-cell area, so the netlist with taps
+fills 61.4% of the free core, and 65.4% once placed, against about 58% for the final
+revision (run r35). The outline never grows, so that miss stands in the pending list. The
+16 scan ports are frozen as well, so the 15 core-clock chains hold 1,259 to 1,260 flops,
+and a full shift takes 12.6 us at 100 MHz.
+
 Power
 -----
 
@@ -1576,5 +1586,6 @@ The standard cells' dynamic power and the macros' Liberty power scale with the c
 while the 2.5 mW assumed for each macro does not. From ``pzu_final_lp``'s 136.7 mW (run
 r28), of which 80 mW are the assumed macro power and about 6 mW leakage, the estimate is
 80 + 6 + 50.7 x 741 / 666, about 142 mW, plus a few mW for the added registers, SLVT cells
-and repair buffers, about 146 mW against the goal of 160 mW. SLVT cells stay at most 35%
-of the cells (20.8% in ``pzu_final_lp``).
+and repair buffers, about 146 mW against the goal of 160 mW. The level's sign-off measured
+142.1 mW (run r36, an estimate on the macro's typical-only model). SLVT cells stay at
+most 35% of the cells (20.8% in ``pzu_final_lp``, 21.5% in the level).

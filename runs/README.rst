@@ -5,10 +5,10 @@ Run records
 Each row is a run that decided something. Times are in ps at the slow corner with 5% OCV
 and the specification's uncertainty; before the clock tree, clocks are ideal. Area is
 the standard-cell area after the scan swap, and after routing the placed standard-cell
-area that the sign-off reports. ``signoff.csv`` holds the figures of the last
-``make signoff``, written by the sign-off command's ``--record``: run r28 for ``eco1`` and
+area that the sign-off reports. ``signoff.csv`` holds the figures that the sign-off command's
+``--record`` wrote last: run r28 for ``eco1`` and
 ``final_lp`` (release 2.0, whose figures run r32 gave again for release 2.1), run r25 for
-``final_eco1`` (release 1.1); the release 1.0
+``final_eco1`` (release 1.1), run r36 for ``final_1500`` (not signed off); the release 1.0
 revisions' figures of run r23 are in that run's record. In the records'
 excerpts, make's step lines use the present target names (the equivalence step is
 ``equiv``).
@@ -348,3 +348,43 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 0
      - 13,230 eco1, 14,045 final_lp
      - r32_release_2_1.rst
+   * - r33
+     - 9501464
+     - speed grade's work list: final_lp's routed database of run r32 timed at 666 ps on the sign-off's extraction, no layout
+     - -62.0 (2,234 endpoints)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r33_speed_grade_work_list.rst
+   * - r34
+     - 9501464 to e042a64
+     - four first layouts of final_1500; the two-corner repair's port delays and the ECOs' extraction order mended; first RTL to -10.6 after the routed ECOs
+     - -10.6 (trial 3)
+     - -193
+     - +3.0 at FF
+     - 251 edges at global route
+     - 0
+     - n/a
+     - r34_speed_grade_first_layouts.rst
+   * - r35
+     - cc54517 to f3d149f
+     - second RTL round (2,895 edges over, not routed), trial 5's head gate and lane taps, sign-off timing of trial 5 (one endpoint 3.2 ps short), three attempts on that enable and a gate per quarter; trial 9 rebuilds trial 5
+     - -6.8 flow, -3.2 sign-off (trial 5)
+     - -13.5 flow
+     - +4.8 at FF
+     - 283 edges at global route
+     - 0 after the violation ECO
+     - 13,809 placed
+     - r35_speed_grade_closure.rst
+   * - r36
+     - 50613a6
+     - revision-signoff of final_1500 (trial 9): SIGNOFF FAIL on the frozen table's missing start DEF (passed 4 of 4 run apart), open setup/func/SS at dst_ready into the head gate (-3.2 ps) and one fault; every own step passed with listed misses; make ci 20.2 min, DEFs of release 2.1
+     - -3.2
+     - -3.2
+     - +8.8 at FF
+     - 283 edges at global route
+     - 0
+     - 14,786 routed
+     - r36_speed_grade_signoff.rst

@@ -53,6 +53,24 @@ pzu_final,setup_slack_ns,0.021647
 pzu_final,synth_cells,91047
 pzu_final,timed_endpoints,80678
 pzu_final,wire_length_um,1.36015e+06
+pzu_final_1500,bench_first_beat_cycles,12
+pzu_final_1500,bench_lanes,16
+pzu_final_1500,bench_narrow_cycles,64
+pzu_final_1500,cell_area_um2,14727.8
+pzu_final_1500,core_area_um2,28610.8
+pzu_final_1500,die_area_um2,30184.2
+pzu_final_1500,excepted_endpoints,8
+pzu_final_1500,exceptions,6
+pzu_final_1500,hold_slack_ns,0.008764
+pzu_final_1500,max_delays_ns,1.407
+pzu_final_1500,narrow_cycles_at_16_lanes,64
+pzu_final_1500,outline_aspect,2
+pzu_final_1500,period_ns,0.666
+pzu_final_1500,power_mw,142.115
+pzu_final_1500,setup_slack_ns,-0.003241
+pzu_final_1500,synth_cells,92680
+pzu_final_1500,timed_endpoints,86546
+pzu_final_1500,wire_length_um,1.37202e+06
 pzu_final_eco1,bench_first_beat_cycles,11
 pzu_final_eco1,bench_lanes,16
 pzu_final_eco1,bench_narrow_cycles,64
