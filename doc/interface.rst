@@ -238,10 +238,16 @@ the domain ends an offer without a transfer.
 ``dst_ready`` is the only input that acts in the same cycle: it advances the output
 buffer at the edge of the transfer.
 
-``op_ready`` is low while the four-entry operation queue is full. A source raises its
-ready only for a beat that an accepted operation still owes and when its two-entry
-landing FIFO has room. The first beat of an operation is therefore transferred no
-earlier than the edge after the one at which the operation is accepted.
+``op_ready`` rises at edge Q + 2 of a core reset (section Resets). From then on it is
+high in every cycle in which the four-entry operation queue holds fewer than four
+operations, and low while it is full. The queue holds an operation from the edge at
+which it is accepted until it leaves, once the width stage has taken its last beat of
+each source. The exact edge at which it leaves is not specified, except for an operation
+that owes no source beats (below).
+
+A source raises its ready only for a beat that an accepted operation still owes and when
+its two-entry landing FIFO has room. The first beat of an operation is therefore
+transferred no earlier than the edge after the one at which the operation is accepted.
 
 An operation that owes no source beats (na = nb = 0, a count fault) leaves the queue at
 the sixth edge after the one at which it is accepted, when every earlier operation has
@@ -397,14 +403,15 @@ transferred. The figures below hold when you present the operation from idle or 
 core reset in the same cycle as its first source beats, when both sources then send a
 beat in every cycle, and when ``dst_ready`` stays high.
 
-The first destination beat is transferred exactly 9 cycles after E0 when every slot that
-destination beat 0 needs is held by the first beat of each source. It is transferred
-exactly 10 cycles after E0 when beat 0 needs a second beat of either source. A WIDEN
-beat 0 that needs slots of both A' and B' also leaves after 10 cycles, because each WIDEN
-pass takes all 16 lanes, so the first passes of the two sources are written in
-consecutive cycles. Beat 0
-needs needA(0) slots of A' and needB(0) slots of B', as given in the Hornet-PZU
-specification, section Scoreboard. For ZIP it needs needA(0) destination slots, and both
+The first destination beat is the first beat of the operation to be transferred,
+whatever its index. It is transferred exactly 9 cycles after E0 when some destination
+beat needs no more than the first beat of each source, and exactly 10 cycles after E0
+otherwise. In WIDEN a beat that needs B' slots counts as needing a second beat, because
+each pass takes all 16 lanes and source B's first pass is written a cycle after source
+A's. Beat 0 may leave a cycle after another beat that becomes ready with it.
+
+Beat j needs needA(j) slots of A' and needB(j) slots of B', as given in the Hornet-PZU
+specification, section Scoreboard. For ZIP it needs needA(j) destination slots, and both
 sources write each of them. One source beat fills spb slots.
 
 .. list-table:: Slots per source beat
@@ -428,9 +435,10 @@ which two A beats hold, so its first beat leaves 10 cycles after E0. A WIDEN fro
 first beat leaves after 9 cycles.
 
 An operation boundary costs no cycle. An operation that follows an illegal one meets the
-same figures, also when the illegal operation owes one source no beats (na = 0 or
-nb = 0), if you present it as soon as ``op_ready`` is high and its source beats follow
-those of the illegal operation without a gap.
+same figures if you present it as soon as ``op_ready`` is high and its source beats
+follow those of the illegal operation without a gap. Where the illegal operation owes one
+source more beats than the other, E0 is the later of the operation's first beats on the
+two sources, and the first destination beat leaves no later than these figures.
 
 
 Registers
@@ -500,7 +508,8 @@ so 0x001 reaches REVISION. Fields not listed read 0.
      - RO, write clears
      - 0
      - [31:0] cycles in which a legal operation has a source beat at the head of a
-       landing FIFO and cannot write it because its buffer half is still draining
+       landing FIFO and cannot write it because an earlier operation, still filling or
+       draining, holds its buffer half
 
 STATUS bits are sticky. Writing 1 to a bit clears it, and writing 0 leaves it. FAULT
 holds the first illegal operation after a core reset or after the last clear of
@@ -515,12 +524,14 @@ operation software writes 1 to bit 0 to let FAULT load again. A core reset clear
 VALID and every field. In release 1.0 (REVISION bits 15:8 read 0), FAULT kept the last
 illegal operation and no write cleared it (section Metal-only change 1 of the Hornet-PZU
 specification). The counters count core cycles, wrap modulo 2^32 and do not count while
-the core is in reset.
+the core is in reset. A stall cycle is counted at the core edge after the one that ends
+it.
 
 Writes to CONTROL and STATUS take effect only when ``axi_wstrb[0]`` is 1, and then use
 ``axi_wdata[7:0]``. A write to a counter clears it whatever the strobes and data hold.
-Writes to REVISION and FAULT are ignored and answer OKAY. Every other mapped access
-answers OKAY. Addresses 0x020 to 0xFFF answer SLVERR, a read there returns 0 and a
+Writes to REVISION and FAULT are ignored and answer OKAY, except that a write to FAULT
+answers SLVERR during a core reset, as every core-domain register does. Every other
+mapped access answers OKAY. Addresses 0x020 to 0xFFF answer SLVERR, a read there returns 0 and a
 write has no effect.
 
 
@@ -579,8 +590,8 @@ Meeting requests
      - Every beat of the earlier operation leaves first.
    * - Source beats of the next operation while the current one drains
      - They are taken and written to the other buffer half. If that half still holds an
-       operation that is draining, the beat waits at the head of its landing FIFO, and
-       the cycles count in STALL_HALF.
+       earlier operation, the beat waits at the head of its landing FIFO, and the cycles
+       count in STALL_HALF.
    * - One source ahead of the other
      - A source can take beats of the next legal operation while the other still owes
        beats of the current one. It cannot go further until the current operation has
@@ -595,8 +606,9 @@ Meeting requests
      - If the event edge is the core edge at which the write acts, the bit stays set. An
        event at an earlier edge is cleared, and an event at a later edge sets the bit again.
    * - Counter write and a stall cycle
-     - The counter is 0 after the core edge at which the write acts, or 1 when the cycle
-       that ends at that edge is a stall cycle.
+     - The counter is 0 after the core edge at which the write acts. A stall cycle that
+       ends at that edge is counted at the next core edge, and one that ended earlier is
+       dropped.
    * - CONTROL write and an operation decode
      - An operation accepted more than two core cycles before the edge at which CONTROL
        takes its new value is decoded with the old value, and one accepted more than two
@@ -704,8 +716,9 @@ REVISION reads 2 in bits 7:0, so 0x102 from metal-only change 1 (0x002 in releas
 
 Every source beat passes one more register stage in the final revision, whatever the
 kind, so every latency figure of section Latency is one cycle longer. The first
-destination beat is transferred exactly 10 cycles after E0, or 11 when beat 0 needs a
-second beat of either source. The source ready still allows one beat in every cycle.
+destination beat is transferred exactly 10 cycles after E0 when some destination beat
+needs no more than the first beat of each source, and exactly 11 otherwise, by the rules
+of section Latency. The source ready still allows one beat in every cycle.
 
 Speed grade at 1,500 MHz
 ========================
@@ -719,10 +732,11 @@ so that software tells the two parts apart.
 
 Every source beat passes one more register stage ahead of the landing FIFO, so every
 latency figure of section Latency is one cycle longer than in the final revision. The
-first destination beat is transferred exactly 11 cycles after E0, or 12 when beat 0
-needs a second beat of either source or, at 16 lanes, both first WIDEN passes. The issue
-queue schedules dependent operations on these figures. A source's ready still allows one
-beat in every cycle, and the ready counts the added stage as one more landing place, so a
-source whose beats are not popped takes four beats before its ready falls, not three, and
-the source's stall counter counts one cycle less for that stall. The two-source narrowing
+first destination beat is transferred exactly 11 cycles after E0 when some destination
+beat needs no more than the first beat of each source, and exactly 12 otherwise, by the
+rules of section Latency. The issue queue schedules dependent operations on these
+figures. A source's ready still allows one beat in every cycle, and the ready counts the
+added stage as one more landing place, so a source whose beats are not popped takes four
+beats before its ready falls, not three, and the source's stall counter counts one cycle
+less for that stall. The two-source narrowing
 of two 8-register groups still takes 64 cycles at 16 lanes.

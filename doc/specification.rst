@@ -191,9 +191,11 @@ needs two rows of one bank, so every beat is read in one cycle.
 
 Because boff is 8 modulo 16, at 16 lanes B' slot s uses lane (s + 8) mod 16, eight lanes
 away from A' slot s. Two sources that advance together at the same slot index never
-meet on a lane. At 8 lanes both slots use lane s mod 8. The sequencer then lets the
-lagging source go first, and where a pass fills half the lanes (NARROW, UNZIP with
-D = S) the two sources run one pass apart and share the lanes without further conflict.
+meet on a lane. Passes of A' and B' whose slot indexes differ by 8 modulo 16 do meet, and
+the leading source then waits a cycle (section Sequencer). At 8 lanes both slots use
+lane s mod 8. The sequencer then lets the lagging source go first, and where a pass fills
+half the lanes (NARROW, UNZIP with D = S) the two sources run one pass apart and share
+the lanes without further conflict.
 
 
 Pipeline and latency
@@ -245,10 +247,11 @@ source beat of an operation is transferred.
      - ``dst_valid`` and ``dst_ready`` high
 
 A destination beat whose slots are all written by source beats that landed at E0 leaves
-at E9. A first destination beat needs at most two beats of either source because the
-width ratio is at most 2. NARROW from 16 to 8 bits needs two A beats of 4 slots each
-for its 8 slots, and when the sources stream one beat per cycle the second lands at E1,
-so the worst first beat leaves at E10. The limit is 12 cycles. The final revision adds
+at E9, unless a lane conflict holds one of its passes back a cycle. A first destination
+beat needs at most two beats of either source because the width ratio is at most 2.
+NARROW from 16 to 8 bits needs two A beats of 4 slots each for its 8 slots, and when the
+sources stream one beat per cycle the second lands at E1, so the worst first beat leaves
+at E10. The limit is 12 cycles. The final revision adds
 one ingress stage and moves the worst case to E11, which leaves one cycle of margin.
 
 These figures hold at 16 lanes. At 8 lanes, A' slot s and B' slot s share a lane, and a
@@ -299,7 +302,7 @@ Illegal operations between the two do not count, and the four-entry queue bounds
 whole lead.
 
 When a legal operation has a beat at the head of a landing FIFO and its half is still
-draining, the beat waits. Those cycles are counted in STALL_HALF.
+held by an earlier operation, the beat waits. Those cycles are counted in STALL_HALF.
 
 
 Gather control
@@ -443,8 +446,8 @@ Clocks
 from it outside the block, and its rising edges coincide with every other edge of
 ``clk``. The two clocks are timed together as related clocks, and a path between them has
 one core period. CONTROL reaches the decoder, core-domain registers reach the AXI read
-data, and a core-domain write request reaches the core registers over such paths,
-without synchronizers.
+data, the core reset reaches the AXI responses, and a core-domain write request reaches
+the core registers over such paths, without synchronizers.
 
 
 Resets
