@@ -981,6 +981,28 @@ worst-paths: $(RESULTS)/6_final.odb
 	    > $(WORST)/$$session.log 2>&1 || { tail -20 $(WORST)/$$session.log; exit 1; }; \
 	    grep -h "^worst_paths" $(WORST)/$$session.log; done
 
+# Worst setup at the slow corner and hold at the fast one of the paths between clk and axi_clk in functional mode,
+# and the skew between the two clock pins that they leave. It runs after the sign-off's timing, on its extraction and
+# in the timer that the sign-off runs, which reads some of these paths up to 13 ps wider than the layout tool's (run
+# r37). The selftest drops the fast corner and must fail.
+CLOCK_PIN_SKEW := $(BUILD)/clock_pin_skew
+
+.PHONY: clock-pin-skew clock-pin-skew-selftest
+
+clock-pin-skew: $(FINAL)/pzu.def
+	rm -rf $(CLOCK_PIN_SKEW) && mkdir -p $(CLOCK_PIN_SKEW)
+	for corner in slow fast; do spef=$(SIGNOFF_SPEF)/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	    test -f $$spef || { echo "clock-pin-skew: no sign-off extraction $$spef"; exit 1; }; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DEF=$(FINAL)/pzu.def TIMING_SPEF=$$spef TIMING_CORNER=$$corner \
+	    TIMING_SDC=$(FUNC_SDC) openroad -exit -threads 4 flow/clock_pin_skew.tcl > $(CLOCK_PIN_SKEW)/$$corner.log 2>&1 \
+	    || { tail -20 $(CLOCK_PIN_SKEW)/$$corner.log; exit 1; }; done
+	python3 scripts/clock_pin_skew.py $(CLOCK_PIN_SKEW)/slow.log $(CLOCK_PIN_SKEW)/fast.log | tee $(CLOCK_PIN_SKEW)/skew.txt
+
+clock-pin-skew-selftest:
+	test -f $(CLOCK_PIN_SKEW)/slow.log || { echo "clock-pin-skew-selftest: run make clock-pin-skew first"; exit 1; }
+	! python3 scripts/clock_pin_skew.py $(CLOCK_PIN_SKEW)/slow.log
+	@echo "clock-pin-skew-selftest: the slow corner alone fails, as it must"
+
 # Every setup endpoint at the slow corner in functional mode below ENDPOINT_SLACK_MAX ps, with its units and path
 # kind, and the worst path of each group, on the level's routed database and the flow's extraction. Another routed
 # database and extraction can be timed on this level's constraints, as the speed grade's work list was on final_lp's.
