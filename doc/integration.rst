@@ -60,8 +60,36 @@ Clocks and resets
 ``clk`` runs at 741 ps (1.35 GHz) and ``axi_clk`` at 1,482 ps. Both come from one source
 outside the block, 2:1, with the rising edges of ``axi_clk`` on every other rising edge
 of ``clk``. The block's crossings between them are synchronous and rely on that
-relation, so the two clocks must be balanced to each other at the block's pins within
-the skew that the tile's clock plan allows for the port budgets below.
+relation. The core registers reach the AXI read data and responses, and the write
+request, write data and CONTROL reach the core, with no synchronizer, and these paths are
+timed with both clocks aligned at the block's pins. The tile must therefore deliver the
+two clocks to the pins within the skew in the table below. A divider flop clocked by the
+core clock, for example, delivers ``axi_clk`` later than ``clk`` by its clock-to-output
+delay unless the tile balances that out.
+
+.. list-table:: Skew between the ``clk`` and ``axi_clk`` pins that each level tolerates (run r37)
+   :header-rows: 1
+
+   * - Level
+     - ``axi_clk`` later than ``clk``
+     - ``axi_clk`` earlier than ``clk``
+   * - ``eco1``
+     - 21 ps, hold of a stall counter into the AXI read data
+     - 36 ps, hold of the AXI write data into FAULT
+   * - ``final_lp``
+     - 31 ps, hold of a stall counter into the AXI read data
+     - 45 ps, hold of the AXI write's register index into a stall counter
+   * - ``final_1500``
+     - 29 ps, hold of FAULT into the AXI read data
+     - 27 ps, hold of CONTROL into the decoder
+
+Each figure is the lesser of two slacks in functional mode, rounded down to the
+picosecond: a later ``axi_clk`` takes the hold slack at the fast corner of the paths from
+``clk`` to ``axi_clk`` and the setup slack at the slow corner of the paths back, and an
+earlier one the other two. Hold sets every figure, since the setup slacks of these paths
+are 88 ps or more. The sign-off's clock uncertainty (8 ps for hold and 22 ps for setup)
+stays in hand beyond them. The figures of ``final_1500`` come from a layout that is not
+signed off.
 
 Each clock has its own tree inside the block. The ``axi_clk`` tree is delayed to meet
 ``clk`` at the register block. The staging macros hang on an early branch of ``clk``,
@@ -252,9 +280,9 @@ power grid and scan ports, and ``final_lp`` stays the 1,350 MHz part.
    * - External delays at the ports
      - 370, 330, 260, 590 ps
      - the same
-   * - First destination beat after E0
-     - 10, or 11 with a second source beat
-     - 11, or 12 with a second source beat
+   * - First destination beat after E0 (interface, section Latency)
+     - 10, or 11 when every destination beat needs a second source beat
+     - 11, or 12 when every destination beat needs a second source beat
    * - Beats a stalled source gives before its ready falls
      - 3
      - 4
@@ -284,7 +312,7 @@ Estimates and open items
   macro's typical-only model, derated by 10% in each direction at the other corners.
 * The final revision's hold at the fast corner has 2.3 ps in hand, and its port
   registers sit 34.7 ps from the mean clock arrival, against the 37.05 ps that the port
-  budgets allow (run r23, release 1.0). A top that moves the block's clock pins against each other
-  eats into both.
+  budgets allow (run r23, release 1.0). A skew between the block's clock pins eats into the
+  paths between the two clocks by as much as the skew (section Clocks and resets).
 * The final revision has about 108,000 placed cells, more than the planned 80,000,
   because its synthesis takes the small ``xp`` cells.

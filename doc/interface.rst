@@ -429,10 +429,11 @@ sources write each of them. One source beat fills spb slots.
    * - ZIP with D = S/2, D = S, D = 2S
      - 8, 16, 32
 
-For example, a NARROW from 16 to 8 bits with na = nb = 256 needs 8 A' slots in beat 0,
-which two A beats hold, so its first beat leaves 10 cycles after E0. A WIDEN from 16 to
-32 bits with the same counts needs 8 A' slots, which its first A beat holds, and its
-first beat leaves after 9 cycles.
+For example, a NARROW from 16 to 8 bits with na = nb = 256 needs 8 A' slots in beat 0
+and 8 B' slots in beat 4, the first beat of B', and every other beat needs more. Two
+beats of a source hold 8 slots, so its first beat leaves 10 cycles after E0. A WIDEN
+from 16 to 32 bits with the same counts needs 8 A' slots in beat 0, which its first A
+beat holds, and its first beat leaves after 9 cycles.
 
 An operation boundary costs no cycle. An operation that follows an illegal one meets the
 same figures if you present it as soon as ``op_ready`` is high and its source beats

@@ -36,6 +36,14 @@ laid-out level, a port-register skew check in the layout figures, an endpoint ta
 routed database, and flow gate rows of each level's own in the pending list (runs r33 to
 r36).
 
+The interface now says at which core edge a stall cycle is counted, which beat the first
+destination beat is, what E0 is after an illegal operation that owes the two sources
+different beat counts, that STALL_HALF also counts while an earlier operation still fills
+its half, that a write to FAULT answers SLVERR during a core reset, and when ``op_ready``
+is high. These rules hold at every level, ``eco1`` and ``final_lp`` of release 2.1
+included. The integration notes give the skew between the ``clk`` and ``axi_clk`` pins
+that each level tolerates (run r37).
+
 Release 2.1
 ===========
 

@@ -388,3 +388,13 @@ excerpts, make's step lines use the present target names (the equivalence step i
      - 0
      - 14,786 routed
      - r36_speed_grade_signoff.rst
+   * - r37
+     - a1bc71c
+     - every layout rebuilt on an empty build folder (release 2.1's DEFs), the sign-off's timing group of eco1, final_lp and final_1500, and the slack between the two clocks (make clock-pin-skew) for the skew between their pins
+     - -3.2 (final_1500)
+     - n/a
+     - +2.5 at FF (final_lp)
+     - n/a
+     - n/a
+     - n/a
+     - r37_clock_pin_skew.rst
