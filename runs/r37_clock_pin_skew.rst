@@ -56,7 +56,10 @@ gives the same miss at the same endpoint.
 
 The figures equal those of runs r32 and r36. The floorplan and the four layouts took 42
 minutes with three layouts side by side at 7 threads each, and each timing group 40 to
-60 minutes, two or three side by side.
+60 minutes, two or three side by side. ``make ci`` in a clean clone at commit 87b8b87
+passed in 1,572 s alone (26.2 minutes, 1,306 s of them for ``final_lp``'s layout), with
+the base, ``eco1`` and ``final_lp`` DEFs of release 2.1. A first run at commit b405f30
+beside the timing groups passed in 1,826 s.
 
 Paths between the two clocks
 ============================
